@@ -71,6 +71,7 @@
       "+test=commit",
       "+test=ring",
       "+test=limits",
+      "+test=tall",
       "+test=testmode"
     ]
   },

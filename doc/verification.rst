@@ -45,14 +45,17 @@ Runs
    * - limits
      - sums near the threshold, two waves of bars reaching the same label peak, creation numbers past 1,024, merges
        across a tile boundary
+   * - tall
+     - one 512 x 1088 frame of 17 tile rows, with regions on both sides of the boundary between tile rows 15 and 16
+       and every source and a range of coverages in tile row 16, which the second tile map bank holds
    * - testmode
      - ``test_mode`` = 1: resets act without the synchronizer delay
 
 Results
 -------
 
-From ``make ci-function`` on commit bc266d4 (signoff run with ``--only lock,design,bench,coverage`` and
-``--only mutants``):
+From signoff runs with ``--only lock,design,bench,coverage`` and with ``--only mutants`` on the RTL of commit
+f456a2c:
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +64,7 @@ From ``make ci-function`` on commit bc266d4 (signoff run with ``--only lock,desi
      - result
      - bar
    * - bench runs
-     - 11 of 11 pass
+     - 12 of 12 pass
      -
    * - quads per 1,000 cycles (workload, lower pass)
      - 1,000
@@ -70,23 +73,22 @@ From ``make ci-function`` on commit bc266d4 (signoff run with ``--only lock,desi
      - 8 cycles
      - at most 9
    * - lines covered
-     - 98.6%
+     - 98.7%
      - 90%
    * - branches covered
-     - 96.8%
+     - 97.1%
      - 90%
    * - mutants caught over all modules
      - 28 of 30
      - 26
    * - mutants caught in control logic
-     - 17 of 20 (one more proved equivalent)
+     - 18 of 20 (one more proved equivalent)
      - 14
 
 Surviving mutants
 -----------------
 
-Each survivor was read against the RTL. Four of them change no output that the specification allows, and one has
-no test yet.
+Each survivor was read against the RTL, and none of them changes an output that the specification allows.
 
 * 2, ``seen_this`` not cleared at a frame start (dgs_labeler): the flag is read only at a row end, and at the first
   row end of a frame every root was allocated in that frame's first row, so a stale flag never changes a close.
@@ -98,9 +100,6 @@ no test yet.
 * 107, the up label's merge correction always taken (dgs_labeler): the corrected label is used only in the cycle
   after a merge with the up neighbour flagged, when it already is the survivor; it differs only after a row length
   error in pass one, where the labels are not defined.
-* 97, the second tile map bank's read select (dgs_tile_map): it needs tile rows 16 and above, a frame at least 1,026
-  pixels high, whose case files would pass the size kept for tests/cases. This survivor is a listed miss of the
-  bench.
 
 Full-size tests
 ---------------

@@ -605,6 +605,42 @@ def case_limits():
     return case
 
 
+# TALL FRAME
+
+def tall_tile_rows(rng):
+    """Regions on both sides of the boundary between tile rows 15 and 16, where the second tile
+    map bank starts, and one small region in every tile row."""
+    grid = kind_grid(544, 256)
+    short, medium, long = [("mclip", 1)], [("plain", 3), ("lclip", 1)], [("mclip", 1), ("sdark", 1)]
+
+    # one region a tile row, its tile column stepping right
+    for ty in range(17):
+        y, x = 32 * ty + 10, 32 * (ty % 8) + 12
+        striped(grid, *cells(range(y, y + 4), range(x, x + 5)), (short, medium, long)[ty % 3], rng)
+
+    # a block over tile columns 1 and 2 of both tile rows, and a bar from tile row 14 down
+    striped(grid, *cells(range(496, 528), range(36, 76)), long, rng)
+    striped(grid, *cells(range(460, 541), range(100, 104)), short, rng)
+
+    # tile column 4: separate regions of different sources above and below the boundary
+    striped(grid, *cells(range(480, 506), range(128, 160)), short, rng)
+    striped(grid, *cells(range(516, 544), range(128, 156)), medium, rng)
+
+    # tile row 16 only: a full tile, and a region at the right and bottom edges
+    striped(grid, *cells(range(512, 544), range(160, 192)), long, rng)
+    striped(grid, *cells(range(530, 544), range(230, 256)), medium, rng)
+    return grid
+
+
+def case_tall():
+    case = Case("tall")
+    rng = np.random.default_rng(110)
+    config = sized(SHAPE_CONFIG, 512, 1088)
+    # Without jitter the background repeats one quad, so the 278,528 input lines pack well in git.
+    case.add_two_pass(config, recipe_quads(tall_tile_rows(rng), config, rng, jitter=0))
+    return case
+
+
 # LARGE CASES (project tests, not the testbench)
 
 def case_full_frame():
@@ -650,7 +686,8 @@ def case_comb_region():
     return case
 
 
-BENCH_CASES = [case_workload, case_shapes, case_overflow, case_frames, case_small, case_errors, case_limits]
+BENCH_CASES = [case_workload, case_shapes, case_overflow, case_frames, case_small, case_errors, case_limits,
+               case_tall]
 LARGE_CASES = [case_full_frame, case_review_region, case_comb_region]
 
 

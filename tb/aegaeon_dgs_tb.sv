@@ -915,7 +915,8 @@ module aegaeon_dgs_tb;
   task automatic check_status_exact(int frame, int count, string what, int channel = 0);
     logic [31:0] status, causes, regions;
     logic [95:0] seen;
-    wait_frames_ended(count, 20000, what, channel);
+    // Polling can start with the frame's first quad, so the limit grows with the frame.
+    wait_frames_ended(count, 20000 + (in_start[frame + 1] - in_start[frame]) / 2, what, channel);
     read_status(status, causes, regions, channel);
     seen = {status & 32'h0003_0000, causes, regions};
     if (seen != status_mem[frame])
@@ -1792,6 +1793,7 @@ module aegaeon_dgs_tb;
       "small":    begin case_name = "small";    gap_percent = 20; stall_percent = 30; end
       "errors":   begin case_name = "errors";   gap_percent = 10; stall_percent = 20; end
       "limits":   begin case_name = "limits";   stall_percent = 10; end
+      "tall":     begin case_name = "tall";     stall_percent = 5; end
       "testmode": begin
         case_name        = "small";
         test_mode        = 1'b1;
