@@ -35,8 +35,8 @@ RTL_FILES      = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'impo
 SDC_FILES      = $(wildcard constraints/*.sdc) flow/flow.sdc
 FLOORPLAN_TCL  = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_TCL      = flow/scan_stitch.tcl flow/supplies.tcl
-CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_slew.tcl flow/stage_timing.tcl
-GRT_TCL        = flow/grt_post.tcl flow/stage_timing.tcl
+CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl
+GRT_TCL        = flow/grt_pre.tcl flow/grt_post.tcl flow/stage_timing.tcl
 FINAL_TCL      = flow/final_pre.tcl flow/final_post.tcl flow/stage_timing.tcl
 
 .PHONY: all synth floorplan place cts grt route final gds check-floorplan check-floorplan-bad early reports clean build-dir \
@@ -53,29 +53,56 @@ build-dir:
 	fi
 	@mkdir -p $(WORK)
 
+# STAGE INPUTS
+# Each stage is redone when the content of its inputs changes, not their
+# dates, so that a fresh checkout keeps a build folder that is still valid.
+# A stamp holds the hashes of a stage's own inputs and is rewritten only when
+# they change.
+STAMPS = $(WORK)/stamps
+
+define stage_stamp
+$(STAMPS)/$(1).sha: FORCE | build-dir
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage inputs changed: $(1)"; fi
+endef
+
+$(eval $(call stage_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.mk,$(SYNTH_DONT_USE)))
+$(eval $(call stage_stamp,sdc,$(SDC_FILES)))
+$(eval $(call stage_stamp,floorplan,flow/floorplan.mk $(FLOORPLAN_TCL),$(DONT_USE)))
+$(eval $(call stage_stamp,place,flow/place.mk $(PLACE_TCL) flow/place_gate.tcl))
+$(eval $(call stage_stamp,cts,flow/cts.mk $(CTS_TCL)))
+$(eval $(call stage_stamp,grt,flow/route.mk $(GRT_TCL)))
+$(eval $(call stage_stamp,route,flow/route.mk))
+$(eval $(call stage_stamp,final,$(FINAL_TCL)))
+
+.PHONY: FORCE
+FORCE:
+
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(wildcard design.json) flow/config.mk flow/synth.mk | build-dir
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | build-dir
 	$(ORFS) clean_synth
 	$(ORFS) synth DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 	ODB=$(RESULTS)/1_synth.odb $(OPENROAD) scripts/cells_by_unit.tcl | tee $(REPORTS)/synth_cells_by_unit.txt
 
 # A change of constraints alone reloads the netlist with them.
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC_FILES)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/sdc.sha
 	cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk $(FLOORPLAN_TCL)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
 
 # PLACEMENT
 place: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk $(PLACE_TCL) flow/place_gate.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-place
 	ODB=$@ $(OPENROAD) flow/place_gate.tcl > $(REPORTS)/place_gate.txt 2>&1 || \
 	  { cat $(REPORTS)/place_gate.txt; mv $@ $(RESULTS)/3_place-gate-failed.odb; exit 1; }
@@ -84,24 +111,24 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk $(PLACE_TCL) fl
 # CLOCK TREE
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk $(CTS_TCL)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS_CORNERS) do-cts
 
 # ROUTING
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk $(GRT_TCL)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS_CORNERS) do-grt
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL REPORT AND GDS
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_TCL)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS_CORNERS) do-finish
 
 gds: $(RESULTS)/6_final.gds
@@ -158,6 +185,70 @@ ci-flow: place check-floorplan check-floorplan-bad early
 ci:
 	$(MAKE) -j2 --no-print-directory ci-function ci-flow
 	@echo "ci: 9 passed, 0 failed"
+
+# OWN CHECKS
+# Targets that the signoff command does not measure. Each -bad target runs its
+# check on a spoiled input and must see it fail.
+ODB        ?= $(RESULTS)/6_final.odb
+SPEF       ?= $(if $(ESTIMATE),,$(RESULTS)/6_final.spef)
+ESTIMATE   ?=
+
+.PHONY: xcheck xcheck-bad figures figures-bad clock-report clock-report-bad signoff own-checks own-checks-bad
+
+xcheck: $(RESULTS)/1_2_yosys.v
+	OUT=$(WORK)/xcheck $(PIN) scripts/reset_xcheck.sh rtl
+	OUT=$(WORK)/xcheck $(PIN) scripts/reset_xcheck.sh gates $<
+
+xcheck-bad: | build-dir
+	tests/cases/reset_xcheck_bad/spoil.sh $(WORK)/xcheck_bad
+	! SOURCE_ROOT=$(WORK)/xcheck_bad OUT=$(WORK)/xcheck_bad/run $(PIN) scripts/reset_xcheck.sh rtl > $(WORK)/xcheck_bad.txt 2>&1
+	cat $(WORK)/xcheck_bad.txt
+	while read -r failure; do grep -q "$$failure" $(WORK)/xcheck_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/reset_xcheck_bad/expected.txt
+
+figures:
+	ODB=$(ODB) $(OPENROAD) scripts/design_figures.tcl
+
+figures-bad: $(RESULTS)/3_place.odb | build-dir
+	ODB=$< START_ODB=$(RESULTS)/2_1_floorplan.odb OUT=$(WORK)/figures_bad.odb OUT_START=$(WORK)/figures_bad_start.odb \
+	  $(OPENROAD) tests/cases/design_figures_bad/spoil.tcl
+	! ODB=$(WORK)/figures_bad.odb START_ODB=$(WORK)/figures_bad_start.odb $(OPENROAD) scripts/design_figures.tcl > $(WORK)/figures_bad.txt 2>&1
+	cat $(WORK)/figures_bad.txt
+	while read -r failure; do grep -q "$$failure" $(WORK)/figures_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/design_figures_bad/expected.txt
+
+# One corner a session, so that each corner's views stay apart.
+clock-report: | build-dir
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(ODB) SPEF=$(SPEF) ESTIMATE=$(ESTIMATE) $(OPENROAD) scripts/clock_report.tcl > $(WORK)/clock_report_$$corner.txt 2>&1; \
+	  code=$$?; grep -v STA-1212 $(WORK)/clock_report_$$corner.txt; [ $$code -eq 0 ] || exit 1; \
+	done
+
+clock-report-bad: $(RESULTS)/5_1_grt.odb | build-dir
+	! CORNER=slow ODB=$< SPEF= $(OPENROAD) scripts/clock_report.tcl > $(WORK)/clock_report_bad.txt 2>&1
+	ODB=$< OUT=$(WORK)/clock_report_bad.odb $(OPENROAD) tests/cases/clock_report_bad/spoil.tcl
+	! CORNER=slow ODB=$(WORK)/clock_report_bad.odb SPEF= ESTIMATE=1 $(OPENROAD) scripts/clock_report.tcl >> $(WORK)/clock_report_bad.txt 2>&1
+	grep -v STA-1212 $(WORK)/clock_report_bad.txt
+	while read -r failure; do grep -q "$$failure" $(WORK)/clock_report_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/clock_report_bad/expected.txt
+
+OWN_CHECKS     = xcheck figures clock-report
+OWN_CHECKS_BAD = xcheck-bad figures-bad clock-report-bad
+
+# SIGN-OFF
+# The command and every own check run, whatever one of them gives, and the
+# target fails unless the verdict is SIGNOFF PASS and every own check passed.
+SIGNOFF_OUT = $(WORK)/signoff
+
+signoff: gds
+	@mkdir -p $(WORK)/own_checks
+	-$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(WORK)/signoff.log
+	@failed=0; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+	  if $(MAKE) --no-print-directory $$check > $(WORK)/own_checks/$$check.log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "own check $$check: $$result"; \
+	done; \
+	verdict=$$(tail -1 $(WORK)/signoff.log); \
+	echo "signoff: $$verdict"; \
+	echo "own checks: $$failed failed"; \
+	case "$$verdict" in "SIGNOFF PASS"*) [ $$failed -eq 0 ];; *) false;; esac
 
 # FULL-SIZE TESTS
 # The full frame and the two large regions of the design review, generated by

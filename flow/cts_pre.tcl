@@ -3,12 +3,6 @@
 # and mostly on M5 (19 ohm/um), so its wires are estimated on M5.
 set_wire_rc -clock -layer M5
 
-# BRANCH FANOUT
-# The tree builder stops its H-tree at 15 sinks a branch, and at the slow
-# corner 15 leaf buffers on one branch pass 60 ps of slew. It takes its limit
-# from the design's fanout limit, which the post-tree hook lifts again.
-set_max_fanout 10 [current_design]
-
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # before the registers. Their clock pins are taken off the gated clocks here

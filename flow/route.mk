@@ -3,6 +3,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_post.tcl
 
 # FILL
