@@ -92,3 +92,27 @@ kit's SS Liberty) with ideal clocks and placement parasitics, 5% derate and 35 p
      - 111,303
      - 39,987 um2
      - cts_grt_01.rst
+   * - cts-grt-03
+     - cbbf4b4 (placed with 459ba12's scripts)
+     - global route, tree 3
+     - -0.0 ps (1 endpoint)
+     - 0 ps
+     - not run
+     - +9.8 ps fast, +19.1 ps slow
+     - 0
+     - not reached
+     - 110,110
+     - 39,766 um2
+     - cts_grt_03.rst
+   * - cts-grt-04
+     - cbbf4b4 (placed with 459ba12's scripts)
+     - global route, tree 4
+     - +0.1 ps
+     - 0 ps
+     - not run
+     - +10.0 ps fast, +20.4 ps slow
+     - 0
+     - not reached
+     - 110,110
+     - 39,766 um2
+     - cts_grt_03.rst
