@@ -291,6 +291,13 @@ Clocks and modes
 test enable from ``scan_en``) turn off the pass-one units in pass two, the apply unit in pass one, and both between
 frames; they are forced on while the reset is asserted. ``clk_ring`` has a small tree near the west edge.
 
+The trees are built from BUFx12f alone, with leaf clusters of at most 16 registers within 20 um, and are estimated
+and routed on M4 to M7. The tree builder would give the macros a tree of their own, clocked ahead of the registers,
+so their clock pins are taken off before the tree. Afterwards each macro gets a BUFx12f beside its clock pins, fed
+from the net that drives the nearest leaf buffer of its gated clock, which clocks it at the depth of the registers
+around it. A leaf whose register pins pass 60 ps of slew at the slow corner is split in two in the same way. No
+step adds a buffer stage to one branch alone, so the skew stays that of the tree builder.
+
 .. list-table::
    :header-rows: 1
 
