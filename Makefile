@@ -39,7 +39,7 @@ CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl
 GRT_TCL        = flow/grt_pre.tcl flow/grt_post.tcl flow/stage_timing.tcl
 FINAL_TCL      = flow/final_pre.tcl flow/final_post.tcl flow/stage_timing.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds check-floorplan check-floorplan-bad early reports clean build-dir \
+.PHONY: all synth floorplan place cts grt route final gds fix check-floorplan check-floorplan-bad early reports clean build-dir \
         ci ci-function ci-flow bench mutants model-test
 
 all: place check-floorplan
@@ -76,6 +76,7 @@ $(eval $(call stage_stamp,cts,flow/cts.mk $(CTS_TCL)))
 $(eval $(call stage_stamp,grt,flow/route.mk $(GRT_TCL)))
 $(eval $(call stage_stamp,route,flow/route.mk))
 $(eval $(call stage_stamp,final,$(FINAL_TCL)))
+$(eval $(call stage_stamp,fix,flow/fix.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -136,6 +137,31 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS_CORNERS) do-gds
 
+# FIX ON THE ROUTED DATABASE
+# The last violations of the routed database are mended by an ECO round in a
+# flow variant of its own, whose final report and GDS the flow writes as usual.
+FIX_RESULTS = $(WORK)/results/asap7/aegaeon_dgs/fix
+ORFS_FIX    = $(ORFS_CORNERS) FLOW_VARIANT=fix
+
+fix: $(FIX_RESULTS)/6_final.gds
+
+$(FIX_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/fix.sha
+	rm -rf $(FIX_RESULTS)
+	mkdir -p $(FIX_RESULTS)
+	cp $(RESULTS)/6_final.odb $(FIX_RESULTS)/6_0_fix_in.odb
+	cp $(RESULTS)/6_final.sdc $(FIX_RESULTS)/6_0_fix_in.sdc
+	cp $(RESULTS)/6_final.spef $(FIX_RESULTS)/6_0_fix_in.spef
+	$(ORFS_FIX) run RUN_SCRIPT=$(PROJECT)/flow/fix.tcl RUN_LOG_NAME_STEM=6_0_fix
+	test -f $@
+	cp $(RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(FIX_RESULTS)/6_final.sdc
+
+$(FIX_RESULTS)/6_final.odb: $(FIX_RESULTS)/6_1_fill.odb
+	$(ORFS_FIX) do-6_report
+
+$(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_final.odb
+	$(ORFS_FIX) do-gds
+
 reports: $(RESULTS)/3_place.odb
 	ODB=$< $(OPENROAD) scripts/cells_by_unit.tcl | tee $(REPORTS)/place_cells_by_unit.txt
 	ODB=$< CLK_PIX_PERIOD=1156 $(OPENROAD) scripts/placed_timing.tcl | tee $(REPORTS)/place_timing_1156.txt
@@ -189,8 +215,8 @@ ci:
 # OWN CHECKS
 # Targets that the signoff command does not measure. Each -bad target runs its
 # check on a spoiled input and must see it fail.
-ODB        ?= $(RESULTS)/6_final.odb
-SPEF       ?= $(if $(ESTIMATE),,$(RESULTS)/6_final.spef)
+ODB        ?= $(FIX_RESULTS)/6_final.odb
+SPEF       ?= $(if $(ESTIMATE),,$(FIX_RESULTS)/6_final.spef)
 ESTIMATE   ?=
 
 .PHONY: xcheck xcheck-bad figures figures-bad clock-report clock-report-bad signoff own-checks own-checks-bad
@@ -229,15 +255,33 @@ clock-report-bad: $(RESULTS)/5_1_grt.odb | build-dir
 	grep -v STA-1212 $(WORK)/clock_report_bad.txt
 	while read -r failure; do grep -q "$$failure" $(WORK)/clock_report_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/clock_report_bad/expected.txt
 
-OWN_CHECKS     = xcheck figures clock-report
-OWN_CHECKS_BAD = xcheck-bad figures-bad clock-report-bad
+# The flow writes the chain report when it stitches the chains after
+# placement; the check traces every chain through the ports of the final
+# netlist.
+SCAN_ODB    ?= $(FIX_RESULTS)/6_final.odb
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_ODB) $(SCAN_CHAINS) $(WORK)/scan_shift
+
+scan-shift-bad: $(RESULTS)/3_place.odb
+	ODB=$< CHAINS=$(REPORTS)/scan_chains.txt OUT=$(WORK)/scan_bad.odb $(OPENROAD) tests/cases/scan_bad/spoil.tcl
+	! scripts/scan_shift.sh $(WORK)/scan_bad.odb $(REPORTS)/scan_chains.txt $(WORK)/scan_bad > $(WORK)/scan_bad.txt 2>&1
+	cat $(WORK)/scan_bad.txt
+	while read -r chain; do grep -qE "^$$chain +.* FAIL" $(WORK)/scan_bad.txt || { echo "not caught: chain $$chain"; exit 1; }; done < tests/cases/scan_bad/expected.txt
+	grep -q "^scan-shift: $$((16 - $$(wc -l < tests/cases/scan_bad/expected.txt))) passed," $(WORK)/scan_bad.txt
+
+OWN_CHECKS     = scan-shift xcheck figures clock-report
+OWN_CHECKS_BAD = scan-shift-bad xcheck-bad figures-bad clock-report-bad
 
 # SIGN-OFF
 # The command and every own check run, whatever one of them gives, and the
 # target fails unless the verdict is SIGNOFF PASS and every own check passed.
 SIGNOFF_OUT = $(WORK)/signoff
 
-signoff: gds
+signoff: fix
 	@mkdir -p $(WORK)/own_checks
 	-$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(WORK)/signoff.log
 	@failed=0; \

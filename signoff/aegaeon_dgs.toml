@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/base/1_2_yosys.v"
-odb = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/base/6_final.odb"
-gds = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/base/6_final.gds"
+odb = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/fix/6_final.odb"
+gds = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/fix/6_final.gds"
 
 [[mode]]
 name = "func"
