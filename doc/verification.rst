@@ -132,8 +132,40 @@ ones. Results on commit cbbf4b4:
 
 The full-size runs have no valid gaps or back-pressure, and no case tests the rounding near the 1/1024 limit.
 
-Not run yet
------------
+Gate level and own checks
+-------------------------
 
-The gate-level runs on the synthesized and final netlists, the scan shift simulation and the four-state reset check
-have not been run on the block.
+The signoff command runs every bench run on the synthesized and on the final netlist, from three random starts and
+from all ones (24 items, all passed in run route-01). The project's own checks cover what the command leaves out.
+Each was seen to fail on a spoiled input in tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - target
+     - check
+     - result
+   * - scan shift through every chain
+     - ``make scan-shift``: Verilator on the final netlist, flop models from the kit's Liberty, four segments of
+       random, all-zero and all-one data through all 16 chains, each chain's length and polarity traced through
+       the netlist from its ``scan_out``
+     - see the README for the final database; on the placed database chain 0 holds 796 flops, chains 1 to 14
+       795 and chain 15 954, all passed. Spoiled: chains 7 and 12 fail (``make scan-shift-bad``)
+   * - no unknown control output after reset
+     - ``make xcheck``: Icarus, every flop unknown at start, both resets for exactly 60 ns, 2,600 idle cycles,
+       a burst of quads and a STATUS read, on the RTL and on the synthesized netlist
+     - 2,938 ``clk_pix`` and 340 ``clk_ring`` cycles, 0 unknown samples on both. A copy without the output queue's
+       count reset fails
+   * - SLVT share, starting and final utilization
+     - ``make figures`` on the floorplan and the final database
+     - see the README. 30% SLVT and a 57% start fail on a spoiled copy
+   * - clock skew and insertion delay
+     - ``make clock-report``: SS and FF each in a session of its own, with the final SPEF, over every register
+       and macro clock pin
+     - figures only. Fails with no SPEF and with a clock that has no registers
+
+The scan check has no delays, so hold in shift rests on the signoff command's timing of the shift mode. The
+four-state check drives idle data inputs to 0, not X, and treats ``hdr_out_sof``, ``hdr_out_eol`` and
+``hdr_out_data`` as data that must be known only while ``hdr_out_valid`` is high, since the output queue's head has
+no reset. Flat timing across a hierarchy does not apply, because the block is one flat partition.

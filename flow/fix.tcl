@@ -163,21 +163,21 @@ check_placement -verbose
 puts "ECO: [llength $changed] instances added or resized"
 
 # ROUTING
-# The wires of every net on a new, resized or moved cell are rebuilt.
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getName] ni $rerouted} {
-      lappend rerouted [$net getName]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+# Rerouting only the changed nets, with their neighbours' wires kept, left a
+# pin of an untouched cell without an access point (DRT-1231, twice). Every
+# signal and clock wire is therefore rebuilt from the global route, whose
+# guides change only for the changed nets.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
 }
-puts "ECO: [llength $rerouted] nets rerouted"
+puts "ECO: $rerouted nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -output_maze $::env(RESULTS_DIR)/fix_maze.log \
   -verbose 1
