@@ -39,7 +39,7 @@ CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl
 GRT_TCL        = flow/grt_pre.tcl flow/grt_post.tcl flow/stage_timing.tcl
 FINAL_TCL      = flow/final_pre.tcl flow/final_post.tcl flow/stage_timing.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds fix check-floorplan check-floorplan-bad early reports clean build-dir \
+.PHONY: all synth floorplan place cts grt route final gds fix routed-image check-floorplan check-floorplan-bad early reports clean build-dir \
         ci ci-function ci-flow bench mutants model-test
 
 all: place check-floorplan
@@ -162,6 +162,10 @@ $(FIX_RESULTS)/6_final.odb: $(FIX_RESULTS)/6_1_fill.odb
 $(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_final.odb
 	$(ORFS_FIX) do-gds
 
+# The picture in runs/ and the README
+routed-image: $(FIX_RESULTS)/6_final.gds
+	GDS=$< LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp IMAGE=runs/routed.png $(PIN) klayout -zz -r scripts/routed_image.py
+
 reports: $(RESULTS)/3_place.odb
 	ODB=$< $(OPENROAD) scripts/cells_by_unit.tcl | tee $(REPORTS)/place_cells_by_unit.txt
 	ODB=$< CLK_PIX_PERIOD=1156 $(OPENROAD) scripts/placed_timing.tcl | tee $(REPORTS)/place_timing_1156.txt
@@ -232,7 +236,7 @@ xcheck-bad: | build-dir
 	while read -r failure; do grep -q "$$failure" $(WORK)/xcheck_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/reset_xcheck_bad/expected.txt
 
 figures:
-	ODB=$(ODB) $(OPENROAD) scripts/design_figures.tcl
+	ODB=$(ODB) START_ODB=$(RESULTS)/2_1_floorplan.odb $(OPENROAD) scripts/design_figures.tcl
 
 figures-bad: $(RESULTS)/3_place.odb | build-dir
 	ODB=$< START_ODB=$(RESULTS)/2_1_floorplan.odb OUT=$(WORK)/figures_bad.odb OUT_START=$(WORK)/figures_bad_start.odb \

@@ -2,8 +2,11 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is setup at the slow corner (SS, 0.63 V, 100 C in the
-kit's SS Liberty) with ideal clocks and placement parasitics, 5% derate and 35 ps uncertainty, against the
-``clk_pix`` period given. Hold, overflow and DRC are reached only after routing.
+kit's SS Liberty) with 5% derate and 35 ps uncertainty, against the ``clk_pix`` period given: with ideal clocks and
+placement parasitics up to place-04, from the flow's own report after the tree and global route in the cts-grt runs,
+and from the signoff command on the extracted layout in route-01 and fix-01. Hold, overflow and DRC are reached only
+after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in fix-01, and
+``signoff_fix_01.txt`` the verdict lines of that run.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +119,27 @@ kit's SS Liberty) with ideal clocks and placement parasitics, 5% derate and 35 p
      - 110,110
      - 39,766 um2
      - cts_grt_03.rst
+   * - route-01
+     - cbbf4b4 (scripts of 459ba12)
+     - GDS, full sign-off (extracted, SS/TT/FF)
+     - -11.3 ps
+     - -11.3 ps
+     - not run
+     - +1.1 ps FF
+     - 0
+     - 0 router markers; 157 deck markers in 87 of 435 windows (M6.W.2, V7.M7.EN.1)
+     - 110,110
+     - 39,766 um2 (54.9%)
+     - route_01.rst
+   * - fix-01
+     - cbbf4b4 (scripts of b83eb3d)
+     - fix stage, GDS, full sign-off
+     - -0.6 ps
+     - -0.6 ps
+     - not run
+     - -0.9 ps FF (1 endpoint)
+     - 0
+     - 0 router markers; the same 157 deck markers
+     - 110,110
+     - 39,766 um2 (54.9%)
+     - fix_01.rst

@@ -7,47 +7,55 @@ second pass blends the frame with that choice, feathered over half a 64-pixel ti
 one flat ASAP7 block, `aegaeon_dgs`, built with OpenROAD-flow-scripts, to be signed off at 865 MHz and then taken to
 900 MHz by a timing ECO on the routed database.
 
-![placed layout](runs/layout.png)
+![routed layout, M2 to M7](runs/routed.png)
 
-## Targets and results
+## State
 
-Figures come from the runs named, on the RTL of commit cbbf4b4 or earlier (runs/README.rst). The block is **not
-signed off**: the flow in CI goes through placement; first clock trees and global routes have been tried (runs
-cts-grt-01 and cts-grt-02: no routing overflow, but the clock slew limit and setup are not yet met together), and
-detailed routing, GDS and the full `signoff` run are the next work.
+The RTL is frozen at commit cbbf4b4: later RTL changes need a reason from a report, a review or a failing test,
+named in the commit. The block has been taken through scan, clock trees, routing, GDS and the full `signoff` run in
+every mode at the slow, typical and fast corners, and is **not signed off**. The table gives the figures of run fix-01 (the
+flow's stages, the fix stage and the signoff command run one at a time on the scripts of commit b83eb3d; records in
+runs/). `make signoff` has not yet been run in one piece from a clean checkout. Open items stand in `signoff/pending` with their figures and
+causes, and the design review's open rows in `doc/design_review.rst`.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +10.7 ps, no failing endpoint (placed, ideal clocks) | place-04 | met at placement; routed timing open |
-| 900 MHz (1,111 ps) after the timing ECO | WNS -34.3 ps, 31 endpoints (placed) | place-04 | open |
-| hold, 8 ps uncertainty, at SS and FF | +8.8 ps fast, +17.3 ps slow after global route (flow's own timing, 10 ps margin) | cts-grt-01 | open until sign-off |
-| `clk_ring` 100 MHz, scan shift and capture at 10 ns | constrained in the three modes; not timed after placement | | open |
-| full scan, 16 chains balanced within one flop | 12,796 flops in 16 chains: chains 0 to 14 of 789 or 790 (`clk_pix`), chain 15 of 954 (`clk_ring`) | place-02 | stitched, not simulated |
+| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS -0.6 ps, 1 of 27,006 endpoints (extracted, every mode); +182.3 ps at TT | fix-01 | open by 0.6 ps |
+| hold, 8 ps uncertainty, at SS and FF | -0.9 ps at FF, 1 endpoint (`scan_in[0]` input hold); met at SS and TT | fix-01 | open by 0.9 ps |
+| 900 MHz (1,111 ps) after the timing ECO | WNS -34.3 ps, 31 endpoints at placement | place-04 | open (ECO not started) |
+| `clk_ring` 100 MHz, scan shift and capture at 10 ns | shift and capture modes: setup +4.26 ns at SS, hold as above | fix-01 | met |
+| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | fix-01, `make scan-shift` | met |
 | clock gating | three gated branches (pass one, apply, frame) | RTL | done |
-| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC; `signoff --early` sdc check passes | place-02 | done |
-| SLVT at most 28% of cells | 0.0% after synthesis and placement | place-04 | met so far |
-| rectangle 2:1, long edge north, 54% starting utilization | 39,766 um2 core (about 282 x 141 um), 54.1% | place-04 | met |
-| stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | place-02 | met |
-| signals on M1 to M7 | global route on M2 to M7, no overflow; not detail-routed | cts-grt-01 | open |
-| static IR drop within 3% a rail | not run | | open |
-| pass two at most 9 cycles, no back-pressure | 8 cycles (`FIGURE apply_latency_cycles`) | bench, workload | met |
+| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 64.3 ps at one register pin (1 of 12,884); insertion 307 ps mean and 90.5 ps skew at SS (`make clock-report`); port registers within 22.6 ps | fix-01 | open by one pin |
+| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | fix-01 | met |
+| SLVT at most 28% of cells | 0.10% (111 of 109,623 cells) | fix-01, `make figures` | met |
+| rectangle 2:1, long edge north, 54% starting utilization | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end | fix-01, `make figures` | met |
+| stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | met |
+| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no wire above M7 | fix-01 | met |
+| static IR drop within 3% a rail | 11.2% on VDD, 14.2% on VSS, at accumulator bank 3 (estimate, typical-only macro views) | fix-01 | open: power grid |
+| DRC (no class of error beyond a stock block's) | M6.W.2 (98) and V7.M7.EN.1 (59) at the power grid's M5 to M8 via stacks, in 87 of 435 windows | fix-01 | open: power grid |
+| pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | met |
+| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | `make xcheck` | met |
 | full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | met |
-| about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 at LABELS = 128 (125,651 at 256) | place-04, place-01 | over the estimate |
+| coverage 90% of lines and branches | 98.7% and 97.1% | fix-01 | met (in CI) |
+| about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | over the estimate |
 
-Open items stand in `signoff/pending` with their figures, and the design review's open rows in
-`doc/design_review.rst`.
+The block is one flat partition, so flat timing across a hierarchy does not apply. Power at the workload is 85.6 mW
+at TT, of which 66.3 mW is in the macros' Liberty and the specification's macro estimates. Figures that involve the
+SRAMs rest on the kit's typical-only macro views and are estimates. The SDC sets no clock-path slew limit, so the
+clock slew is judged by the signoff command's clocks check alone.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file; `rtl/mem/` the simulation models of the three macros |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench, the scan shift and four-state reset benches |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | the SDC of each mode (`func`, `shift`, `capture`), by clock and interface |
-| `flow/` | ORFS configuration and the floorplan, pin, macro, power-grid and scan scripts |
-| `scripts/` | reports and the floorplan check |
+| `flow/` | ORFS configuration by stage: floorplan, pin, macro, power-grid, scan, clock-tree and routing hooks, and the fix stage on the routed database (`flow/fix.tcl`) |
+| `scripts/` | reports, the floorplan check and the own checks (scan shift, four-state reset, design figures, clock report) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | plan (the specification), interface, design review |
 | `runs/` | table of runs, run records and the layout picture |
@@ -58,11 +66,21 @@ The project needs OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`), the ASAP
 Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy, and the machine's `signoff` command, which is the project's
 sign-off: only its `SIGNOFF PASS` counts as signed off.
 
+## Sign-off
+
+    make signoff
+
+It builds the block from the RTL to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and
+detailed routing, fill, final report, the fix stage and its GDS), then runs `signoff run signoff/aegaeon_dgs.toml`
+and the own checks with their spoiled inputs, and fails unless the verdict is `SIGNOFF PASS` and every own check
+passed. Each stage is redone when the content of its inputs changes. It takes about two and a half hours on 12
+threads (`NUM_CORES`), with a peak of 37 GB in detailed routing.
+
 ## Test command
 
     make ci
 
-It runs `signoff run signoff/aegaeon_dgs.toml --only lock,design,bench` (the bench against the model's cases), the
-model's self-test, the flow through global placement with its gate on unconstrained endpoints, unmatched constraints,
+It runs `signoff run signoff/aegaeon_dgs.toml --only lock,design,bench,coverage` and `--only mutants` (the bench
+against the model's cases), the model's self-test, the flow through global placement with its gate on unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan check (also
 seen to fail on a spoiled floorplan). `.ci/run` installs what it needs and calls it.
