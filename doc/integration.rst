@@ -62,3 +62,8 @@ Test
 ``scan_out``: chains 0 to 14 are clocked by ``clk_pix`` and chain 15 by ``clk_ring``, both at 10 ns in test. The scan
 flops invert, so each chain's output is its input inverted an odd or even number of times, as the chain list in the
 release states. Clock gates are held open by ``scan_en``.
+
+Both resets must be high while the chains shift. In test mode the reset pins drive the asynchronous resets of the
+three port flops directly, and those flops sit on chains 0, 1 and 15, so a low reset holds three stages of the
+chains. With the chains of the current layout (chain 0 of 796 flops, chains 1 to 14 of 795, chain 15 of 954), chains
+0 and 15 come out true and chains 1 to 14 inverted; ``make scan-shift`` shows this on the final netlist.
