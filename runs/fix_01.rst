@@ -55,5 +55,6 @@ Own checks on the fix-01 database: ``make scan-shift`` 16 of 16 chains pass (cha
 ``clk_pix`` insertion 267.7 to 358.2 ps (mean 307.1, skew 90.5) at SS and 168.3 to 236.0 ps at FF, macro pins within
 35.9 ps of the register mean; ``clk_ring`` skew 11.8 ps. Power 85.6 mW at TT.
 
-Not run: ``make signoff`` in one piece from a clean checkout; the spoiled-input targets were run when each check was
-written, not on this database.
+``make signoff`` on b330eb8 with these pending rows, on the same build folder with every stage up to date: ``SIGNOFF
+OPEN``, 25 passed (record within 2% of ``signoff.csv``), ir, drc, slack and clocks open; the four own checks and
+their four spoiled inputs passed. Not run: ``make signoff`` in one piece from a clean checkout.

@@ -15,7 +15,10 @@ The RTL is frozen at commit cbbf4b4: later RTL changes need a reason from a repo
 named in the commit. The block has been taken through scan, clock trees, routing, GDS and the full `signoff` run in
 every mode at the slow, typical and fast corners, and is **not signed off**. The table gives the figures of run fix-01 (the
 flow's stages, the fix stage and the signoff command run one at a time on the scripts of commit b83eb3d; records in
-runs/). `make signoff` has not yet been run in one piece from a clean checkout. Open items stand in `signoff/pending` with their figures and
+runs/). `make signoff` on commit b330eb8, run on that build folder with every stage up to date, gave
+`SIGNOFF OPEN` (25 checks pass; ir, drc, slack and clocks are open, each listed in `signoff/pending`) in 2,071 s,
+and every own check and its spoiled input passed (the target fails on the open verdict, as it should). It has not
+yet been run in one piece from a clean checkout. Open items stand in `signoff/pending` with their figures and
 causes, and the design review's open rows in `doc/design_review.rst`.
 
 | target (specification) | measured | run | state |
