@@ -349,9 +349,11 @@ scan flops included, and macros over the core). At LABELS = 128 the first synthe
 * West edge: the 106 ring, clock, reset and scan pins, with ``clk_pix`` near the middle of the edge, where its tree is
   rooted.
 
-The power grid has the ASAP7 rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose M9 straps are the
-block's power pins. M6 and M8 both run horizontally in the kit, so the mesh reaches M5 through via stacks, and M7 holds
-only those vias. Each macro is joined from its M4 pins to the M5 and M6 straps. Signals route on M2 to M7.
+The power grid has the ASAP7 rails on M1 and M2, straps on M5 and M6 at 5.4 um, and a mesh of M7, M8 and M9 at
+10.8 um whose M9 straps are the block's power pins. Each layer is joined to the next where their straps cross, so no via
+stack stands alone (the first layout's M5 to M8 stacks broke M6.W.2 and V7.M7.EN.1 and dropped 14%). The cut pitch
+of the V6, V7 and V8 arrays is set by hand to the deck's spacing. Each macro is joined from its M4 pins to its own M5
+straps and the core's M6 straps, which M7, M8 and M9 cross. Signals route on M2 to M7.
 
 Sizes and margins
 -----------------

@@ -68,10 +68,13 @@ foreach bterm [$block getBTerms] {
 
 # SLOW CLOCK LEAVES
 # The register pins of a few sparse leaves pass the 60 ps clock slew limit at
-# the typical corner once extracted. A leaf whose worst register pin passes
-# 72 ps at the slow corner (about 60 ps at the typical one) gives its farther
-# half to a second BUFx12f fed from the same net as its own buffer, so every
-# register keeps its depth.
+# the typical corner once extracted. In run fix-01 a pin read 71.4 ps at the
+# slow corner and 64.3 ps at the typical one (a ratio of 1.11, not 1.2), and so
+# stayed under the 72 ps threshold of the time. A leaf whose worst register pin
+# passes 62 ps at the slow corner (about 56 ps at the typical one) gives its
+# farther half to a second BUFx12f fed from the same net as its own buffer, so
+# every register keeps its depth.
+set leaf_split_ps 62
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set split 0
 foreach net [$block getNets] {
@@ -91,7 +94,7 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
   }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $loads] < 2 || $worst <= 72} {
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $loads] < 2 || $worst <= $leaf_split_ps} {
     continue
   }
   set driver_box [[$driver getInst] getBBox]
@@ -135,9 +138,12 @@ estimate_parasitics -placement
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_fix_in.spef
 }
+# In run fix-01, with margins of 5 ps (setup) and 3 ps (hold), sign-off read
+# -0.6 ps and -0.9 ps after the full reroute, so the margins are now 12 and
+# 6 ps.
 repair_design -slew_margin 5 -verbose
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 3 -verbose
+repair_timing -setup -setup_margin 12 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 6 -verbose
 
 # PLACEMENT
 # Cells that the ECO did not touch are locked, so only new and resized cells
