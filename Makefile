@@ -39,7 +39,7 @@ CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl
 GRT_TCL        = flow/grt_pre.tcl flow/grt_post.tcl flow/stage_timing.tcl
 FINAL_TCL      = flow/final_pre.tcl flow/final_post.tcl flow/stage_timing.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds fix routed-image check-floorplan check-floorplan-bad early reports clean build-dir \
+.PHONY: all synth floorplan place cts grt route final gds fix views routed-image check-floorplan check-floorplan-bad early reports clean build-dir \
         ci ci-function ci-flow bench mutants model-test
 
 all: place check-floorplan
@@ -162,6 +162,27 @@ $(FIX_RESULTS)/6_final.odb: $(FIX_RESULTS)/6_1_fill.odb
 $(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_final.odb
 	$(ORFS_FIX) do-gds
 
+# HAND-OFF VIEWS
+# Abstract, netlists, each mode's constraints at this layout's clock arrival,
+# a timing model at the slow and the fast corner (one session each), and the
+# GDS and parasitics of the fix stage.
+VIEWS      = $(WORK)/views
+VIEW_INPUT = ODB=$(FIX_RESULTS)/6_final.odb SPEF=$(FIX_RESULTS)/6_final.spef OUT=$(VIEWS)
+
+views: fix
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(VIEW_INPUT) VIEW=layout $(OPENROAD) scripts/write_views.tcl
+	for mode in func shift capture; do \
+	  $(VIEW_INPUT) VIEW=sdc MODE=$$mode $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || { tail $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+	  $(VIEW_INPUT) VIEW=lib CORNER=$$corner $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/lib_$$corner.log 2>&1 || { tail $(VIEWS)/lib_$$corner.log; exit 1; }; \
+	done
+	cp $(FIX_RESULTS)/6_final.gds $(VIEWS)/aegaeon_dgs.gds
+	cp $(FIX_RESULTS)/6_final.spef $(VIEWS)/aegaeon_dgs.spef
+	ls -l $(VIEWS)
+
 # The picture in runs/ and the README
 routed-image: $(FIX_RESULTS)/6_final.gds
 	GDS=$< LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp IMAGE=runs/routed.png $(PIN) klayout -zz -r scripts/routed_image.py
@@ -179,7 +200,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # The same check on a spoiled copy (an SRAM in the north strip, a register
-# file turned east, two north pins swapped) must fail on each of them.
+# file turned east, two north pins swapped, widened M7 straps) must fail on
+# each of them.
 check-floorplan-bad: $(RESULTS)/3_place.odb
 	ODB=$< OUT=$(WORK)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad/spoil.tcl
 	cp $(RESULTS)/2_1_floorplan.odb $(WORK)/2_1_floorplan.odb

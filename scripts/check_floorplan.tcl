@@ -265,20 +265,26 @@ foreach net [$block getNets] {
     }
   }
 }
+# M7 carries the grid's north-south mesh as well as signals. Its straps may
+# take at most 12% of the layer over the core.
+set core_box [$block getCoreArea]
+set core_area [expr {double([$core_box dx]) * [$core_box dy]}]
+set m7_area 0.0
 foreach net {VDD VSS} {
   set layers {}
   set pins_on {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia]} {
-        dict incr layers [[$wire getTechLayer] getName]
+        set layer [[$wire getTechLayer] getName]
+        dict incr layers $layer
+        if {$layer eq "M7"} {
+          set m7_area [expr {$m7_area + double([$wire getDX]) * [$wire getDY]}]
+        }
       }
     }
   }
-  if {[dict exists $layers M7]} {
-    fail "$net has straps on M7, which is kept for signals"
-  }
-  foreach layer {M1 M2 M5 M6 M8 M9} {
+  foreach layer {M1 M2 M5 M6 M7 M8 M9} {
     if {![dict exists $layers $layer]} {
       fail "$net has no straps on $layer"
     }
@@ -291,6 +297,11 @@ foreach net {VDD VSS} {
   if {[lsort -unique $pins_on] ne "M9"} {
     fail "$net pins are on [lsort -unique $pins_on], not M9"
   }
+}
+set m7_share [expr {100.0 * $m7_area / $core_area}]
+puts [format "Supply straps on M7: %.1f%% of the core" $m7_share]
+if {$m7_share > 12.0} {
+  fail [format "supply straps take %.1f%% of M7 over the core, more than 12%%" $m7_share]
 }
 
 # SCAN CHAINS
