@@ -4,9 +4,9 @@ Runs
 Every run that decided something, newest last. Timing is setup at the slow corner (SS, 0.63 V, 100 C in the
 kit's SS Liberty) with 5% derate and 35 ps uncertainty, against the ``clk_pix`` period given: with ideal clocks and
 placement parasitics up to place-04, from the flow's own report after the tree and global route in the cts-grt runs,
-and from the signoff command on the extracted layout in route-01 and fix-01. Hold, overflow and DRC are reached only
-after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in fix-01, and
-``signoff_fix_01.txt`` the verdict lines of that run.
+and from the signoff command on the extracted layout in route-01, fix-01 and clean-01. Hold, overflow and DRC are reached only
+after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in fix-01 (clean-01 lies within 2% of
+them), ``signoff_fix_01.txt`` the verdict lines of that run and ``signoff_clean_01.txt`` those of clean-01.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,27 @@ after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` w
      - 110,110
      - 39,766 um2 (54.9%)
      - fix_01.rst
+   * - grid-02
+     - cbbf4b4 (scripts of 14f8b31)
+     - grid trials on the floorplan and on fix-01's database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no grid marker in two sets of 87 windows; IR 1.29% / 1.23%
+     - 110,110
+     - 39,766 um2
+     - grid_02.rst
+   * - clean-01
+     - cbbf4b4 (scripts of 14f8b31, clean checkout)
+     - ``make signoff`` in one piece: GDS, full sign-off, own checks
+     - +8.9 ps
+     - 0 ps
+     - not run
+     - +5.2 ps FF
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 110,110
+     - 39,766 um2 (55.0%)
+     - clean_01.rst

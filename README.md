@@ -11,43 +11,44 @@ one flat ASAP7 block, `aegaeon_dgs`, built with OpenROAD-flow-scripts, to be sig
 
 ## State
 
-The RTL is frozen at commit cbbf4b4: later RTL changes need a reason from a report, a review or a failing test,
-named in the commit. The block has been taken through scan, clock trees, routing, GDS and the full `signoff` run in
-every mode at the slow, typical and fast corners, and is **not signed off**. The table gives the figures of run fix-01 (the
-flow's stages, the fix stage and the signoff command run one at a time on the scripts of commit b83eb3d; records in
-runs/). `make signoff` on commit b330eb8, run on that build folder with every stage up to date, gave
-`SIGNOFF OPEN` (25 checks pass; ir, drc, slack and clocks are open, each listed in `signoff/pending`) in 2,071 s,
-and every own check and its spoiled input passed (the target fails on the open verdict, as it should). It has not
-yet been run in one piece from a clean checkout. Open items stand in `signoff/pending` with their figures and
-causes, and the design review's open rows in `doc/design_review.rst`.
+The block is **signed off at 865 MHz**: `make signoff`, run once from a clean checkout of commit 14f8b31 with an empty
+build folder (run clean-01), rebuilt it from the RTL to GDS and gave `SIGNOFF PASS` (28 checks pass; lock, frozen,
+antenna, rebuilt, levels and faults not applicable), and every own check and its spoiled input passed. The clone had
+no locked limits beside it, so its lock check was not applicable; `signoff lock` in this checkout passes. The table
+gives that run's figures (records in runs/). The RTL is frozen at commit cbbf4b4: later RTL changes need a reason
+from a report, a review or a failing test, named in the commit.
+
+Still open: the 900 MHz timing ECO has not been started, the cell count is over the plan's estimate, and one row of
+the design review stands (`signoff/pending`, `doc/design_review.rst`).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS -0.6 ps, 1 of 27,006 endpoints (extracted, every mode); +182.3 ps at TT | fix-01 | open by 0.6 ps |
-| hold, 8 ps uncertainty, at SS and FF | -0.9 ps at FF, 1 endpoint (`scan_in[0]` input hold); met at SS and TT | fix-01 | open by 0.9 ps |
+| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | clean-01 | met |
+| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | clean-01 | met |
 | 900 MHz (1,111 ps) after the timing ECO | WNS -34.3 ps, 31 endpoints at placement | place-04 | open (ECO not started) |
-| `clk_ring` 100 MHz, scan shift and capture at 10 ns | shift and capture modes: setup +4.26 ns at SS, hold as above | fix-01 | met |
-| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | fix-01, `make scan-shift` | met |
+| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner | clean-01 | met |
+| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | clean-01, `make scan-shift` | met |
 | clock gating | three gated branches (pass one, apply, frame) | RTL | done |
-| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 64.3 ps at one register pin (1 of 12,884); insertion 307 ps mean and 90.5 ps skew at SS (`make clock-report`); port registers within 22.6 ps | fix-01 | open by one pin |
-| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | fix-01 | met |
-| SLVT at most 28% of cells | 0.10% (111 of 109,623 cells) | fix-01, `make figures` | met |
-| rectangle 2:1, long edge north, 54% starting utilization | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end | fix-01, `make figures` | met |
+| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | clean-01 | met |
+| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | clean-01 | met |
+| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | clean-01, `make figures` | met |
+| rectangle 2:1, long edge north, 54% starting utilization | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end | clean-01, `make figures` | met |
 | stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | met |
-| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no wire above M7 | fix-01 | met |
-| static IR drop within 3% a rail | 11.2% on VDD, 14.2% on VSS, at accumulator bank 3 (estimate, typical-only macro views) | fix-01 | open: power grid |
-| DRC (no class of error beyond a stock block's) | M6.W.2 (98) and V7.M7.EN.1 (59) at the power grid's M5 to M8 via stacks, in 87 of 435 windows | fix-01 | open: power grid |
+| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | clean-01 | met |
+| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | clean-01 | met |
+| DRC (no class of error beyond a stock block's) | 0 judged markers in 87 of 435 windows | clean-01 | met |
 | pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | met |
-| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | `make xcheck` | met |
+| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | clean-01, `make xcheck` | met |
 | full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | met |
-| coverage 90% of lines and branches | 98.7% and 97.1% | fix-01 | met (in CI) |
+| coverage 90% of lines and branches | 98.7% and 97.1% | clean-01 | met (in CI) |
 | about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | over the estimate |
 
 The block is one flat partition, so flat timing across a hierarchy does not apply. Power at the workload is 85.6 mW
 at TT, of which 66.3 mW is in the macros' Liberty and the specification's macro estimates. Figures that involve the
 SRAMs rest on the kit's typical-only macro views and are estimates. The SDC sets no clock-path slew limit, so the
-clock slew is judged by the signoff command's clocks check alone.
+clock slew is judged by the signoff command's clocks check alone. The DRC deck runs on 87 drawn windows of the die's
+435, so the rest of the die has not been checked against the deck.
 
 ## Layout of the repository
 
@@ -58,7 +59,7 @@ clock slew is judged by the signoff command's clocks check alone.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | the SDC of each mode (`func`, `shift`, `capture`), by clock and interface |
 | `flow/` | ORFS configuration by stage: floorplan, pin, macro, power-grid, scan, clock-tree and routing hooks, and the fix stage on the routed database (`flow/fix.tcl`) |
-| `scripts/` | reports, the floorplan check and the own checks (scan shift, four-state reset, design figures, clock report) |
+| `scripts/` | reports, the floorplan check, the own checks (scan shift, four-state reset, design figures, clock report) and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | plan (the specification), interface, design review |
 | `runs/` | table of runs, run records and the layout picture |
@@ -76,8 +77,15 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 It builds the block from the RTL to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and
 detailed routing, fill, final report, the fix stage and its GDS), then runs `signoff run signoff/aegaeon_dgs.toml`
 and the own checks with their spoiled inputs, and fails unless the verdict is `SIGNOFF PASS` and every own check
-passed. Each stage is redone when the content of its inputs changes. It takes about two and a half hours on 12
-threads (`NUM_CORES`), with a peak of 37 GB in detailed routing.
+passed. Each stage is redone when the content of its inputs changes. From a clean checkout it took 2 h 58 min on 12
+threads (`NUM_CORES`), with a peak of 39 GB in the fix stage's reroute.
+
+    make views
+
+It writes the hand-off views of the signed-off database into `build/aegaeon_dgs/views`: the abstract LEF, the
+netlist with and without supply pins, the SDC of each mode with the port delays at the layout's clock arrival, a
+Liberty timing model at the slow and the fast corner (each written in a session of its own, without the SDC's
+driving cell), and the GDS and SPEF of the fix stage.
 
 ## Test command
 
