@@ -39,7 +39,7 @@ CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl
 GRT_TCL        = flow/grt_pre.tcl flow/grt_post.tcl flow/stage_timing.tcl
 FINAL_TCL      = flow/final_pre.tcl flow/final_post.tcl flow/stage_timing.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds fix views routed-image check-floorplan check-floorplan-bad early reports clean build-dir \
+.PHONY: all synth floorplan place cts grt route final gds fix eco views views-eco routed-image check-floorplan check-floorplan-bad early reports clean build-dir \
         ci ci-function ci-flow bench mutants model-test
 
 all: place check-floorplan
@@ -162,26 +162,65 @@ $(FIX_RESULTS)/6_final.odb: $(FIX_RESULTS)/6_1_fill.odb
 $(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_final.odb
 	$(ORFS_FIX) do-gds
 
+# 900 MHZ TIMING ECO
+# Rounds of changes on the signed-off routed database at 1,111 ps, in a flow
+# variant of their own. The frozen design's scripts and build stay as they are.
+ECO_RESULTS = $(WORK)/results/asap7/aegaeon_dgs/eco900
+ECO_REPORTS = $(WORK)/reports/asap7/aegaeon_dgs/eco900
+ORFS_ECO    = $(ORFS_CORNERS) FLOW_VARIANT=eco900
+
+$(eval $(call stage_stamp,eco,eco/vt_swap.tcl eco/apply_swaps.tcl eco/flow_900.sdc))
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FIX_RESULTS)/6_final.odb $(STAMPS)/eco.sha
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FIX_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
+	cp eco/flow_900.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
+	cp $(FIX_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco_in.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/eco/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_eco
+	IN=$(ECO_RESULTS)/6_0_eco_in.odb SWAPS=$(ECO_RESULTS)/eco_round1_swaps.txt OUT=$@ $(OPENROAD) eco/apply_swaps.tcl
+	test -f $@
+	mkdir -p $(ECO_REPORTS)
+	cp $(ECO_RESULTS)/eco_round1_swaps.txt $(ECO_REPORTS)/eco_round1_instances.txt
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO) do-gds
+
 # HAND-OFF VIEWS
 # Abstract, netlists, each mode's constraints at this layout's clock arrival,
 # a timing model at the slow and the fast corner (one session each), and the
-# GDS and parasitics of the fix stage.
-VIEWS      = $(WORK)/views
-VIEW_INPUT = ODB=$(FIX_RESULTS)/6_final.odb SPEF=$(FIX_RESULTS)/6_final.spef OUT=$(VIEWS)
+# GDS and parasitics, for the signed-off database (views) and the 900 MHz ECO
+# (views-eco, whose mission mode reads the ECO's constraints).
+VIEWS     = $(WORK)/views
+VIEWS_ECO = $(WORK)/views_eco
 
-views: fix
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	$(VIEW_INPUT) VIEW=layout $(OPENROAD) scripts/write_views.tcl
+define write_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OUT=$(2) VIEW=layout $(OPENROAD) scripts/write_views.tcl
 	for mode in func shift capture; do \
-	  $(VIEW_INPUT) VIEW=sdc MODE=$$mode $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || { tail $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	  sdc_dir=$(PROJECT)/constraints; [ $$mode = func ] && sdc_dir=$(3); \
+	  ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OUT=$(2) SDC_DIR=$$sdc_dir VIEW=sdc MODE=$$mode $(OPENROAD) scripts/write_views.tcl > $(2)/sdc_$$mode.log 2>&1 || { tail $(2)/sdc_$$mode.log; exit 1; }; \
 	done
 	for corner in slow fast; do \
-	  $(VIEW_INPUT) VIEW=lib CORNER=$$corner $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/lib_$$corner.log 2>&1 || { tail $(VIEWS)/lib_$$corner.log; exit 1; }; \
+	  ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OUT=$(2) SDC_DIR=$(3) VIEW=lib CORNER=$$corner $(OPENROAD) scripts/write_views.tcl > $(2)/lib_$$corner.log 2>&1 || { tail $(2)/lib_$$corner.log; exit 1; }; \
 	done
-	cp $(FIX_RESULTS)/6_final.gds $(VIEWS)/aegaeon_dgs.gds
-	cp $(FIX_RESULTS)/6_final.spef $(VIEWS)/aegaeon_dgs.spef
-	ls -l $(VIEWS)
+	cp $(1)/6_final.gds $(2)/aegaeon_dgs.gds
+	cp $(1)/6_final.spef $(2)/aegaeon_dgs.spef
+	ls -l $(2)
+endef
+
+views: fix
+	$(call write_views,$(FIX_RESULTS),$(VIEWS),$(PROJECT)/constraints)
+
+views-eco: eco
+	$(call write_views,$(ECO_RESULTS),$(VIEWS_ECO),$(PROJECT)/eco/constraints)
 
 # The picture in runs/ and the README
 routed-image: $(FIX_RESULTS)/6_final.gds
@@ -303,22 +342,35 @@ OWN_CHECKS     = scan-shift xcheck figures clock-report
 OWN_CHECKS_BAD = scan-shift-bad xcheck-bad figures-bad clock-report-bad
 
 # SIGN-OFF
-# The command and every own check run, whatever one of them gives, and the
-# target fails unless the verdict is SIGNOFF PASS and every own check passed.
-SIGNOFF_OUT = $(WORK)/signoff
+# The command and every own check run on the signed-off database and on the
+# 900 MHz ECO, whatever one of them gives, and the target fails unless both
+# verdicts are SIGNOFF PASS and every own check passed.
+SIGNOFF_OUT     = $(WORK)/signoff
+SIGNOFF_ECO_OUT = $(WORK)/signoff_eco
+ECO_CHECK_VARS  = ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SCAN_ODB=$(ECO_RESULTS)/6_final.odb
+OWN_CHECKS_ECO  = scan-shift figures clock-report
 
-signoff: fix
+signoff: fix eco
 	@mkdir -p $(WORK)/own_checks
 	-$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(WORK)/signoff.log
+	-$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(WORK)/signoff_eco.log
 	@failed=0; \
 	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
 	  if $(MAKE) --no-print-directory $$check > $(WORK)/own_checks/$$check.log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "own check $$check: $$result"; \
 	done; \
+	for check in $(OWN_CHECKS_ECO); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(WORK)/own_checks/eco_$$check.log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "own check $$check (eco): $$result"; \
+	done; \
 	verdict=$$(tail -1 $(WORK)/signoff.log); \
+	verdict_eco=$$(tail -1 $(WORK)/signoff_eco.log); \
 	echo "signoff: $$verdict"; \
+	echo "signoff (eco): $$verdict_eco"; \
 	echo "own checks: $$failed failed"; \
-	case "$$verdict" in "SIGNOFF PASS"*) [ $$failed -eq 0 ];; *) false;; esac
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) false;; esac && \
+	case "$$verdict_eco" in "SIGNOFF PASS"*) ;; *) false;; esac && \
+	[ $$failed -eq 0 ]
 
 # FULL-SIZE TESTS
 # The full frame and the two large regions of the design review, generated by

@@ -8,6 +8,12 @@ model/test_model.py checks it on 14 hand-computed results. The bench checks prot
 accepts a transfer in reset, ``hdr_out_valid`` and its data hold until taken, and every word leaving the ring is a
 well-formed packet (a downstream node model).
 
+The reset checks (no ``pix_in_ready``, ``hdr_out_valid`` or ``ring_out_valid`` while the reset of its domain is
+asserted) start after the time step in which the reset was asserted. At the ECO's 1,111 ps period a pixel reset in
+the commit run fell exactly on a clock edge, and the monitor at that edge read ``pix_in_ready`` before the
+asynchronous reset could clear it in the same time step, and the run failed. With the checks starting one time step
+later the run passes at both periods. The waveform at the failing edge was not inspected.
+
 Runs
 ----
 

@@ -26,8 +26,9 @@ if {![dict exists $corner_libs $corner]} {
   stop "CORNER is $corner, not slow or fast"
 }
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-if {![file exists $project/constraints/$mode.sdc]} {
-  stop "no constraints for mode $mode"
+set sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "$project/constraints"}]/$mode.sdc
+if {![file exists $sdc]} {
+  stop "no constraints for mode $mode ($sdc)"
 }
 if {![info exists ::env(CONSTRAINTS_DIR)]} {
   set ::env(CONSTRAINTS_DIR) $project/constraints
@@ -67,7 +68,7 @@ set ::clock_tree_built 1
 # The mode's constraints go out as the timer holds them, with the port delays
 # at this layout's mean clock arrival.
 if {$view eq "sdc"} {
-  read_sdc $project/constraints/$mode.sdc
+  read_sdc $sdc
   write_sdc -no_timestamp $::env(OUT)/aegaeon_dgs_$mode.sdc
   puts "views: $mode constraints written"
   exit 0
@@ -76,6 +77,6 @@ if {$view eq "sdc"} {
 # The Liberty model leaves out the SDC's driving cell, which it would
 # otherwise count into every arc from an input.
 proc set_driving_cell {args} {}
-read_sdc $project/constraints/$mode.sdc
+read_sdc $sdc
 write_timing_model -library_name aegaeon_dgs_$corner $::env(OUT)/aegaeon_dgs_$corner.lib
 puts "views: $corner model written"

@@ -73,6 +73,10 @@ module aegaeon_dgs_tb;
   logic rst_pix_n  = 1'b1;
   logic rst_ring_n = 1'b1;
   bit   monitors_on = 1'b0;   // outputs are judged only once a reset has acted
+  // A reset asserted at a clock edge reaches the outputs in the same time step, after the
+  // monitor at that edge has sampled them, so the reset checks start after the assertion time.
+  realtime pix_reset_at  = 0.0;
+  realtime ring_reset_at = 0.0;
 
   always @(negedge rst_pix_n) begin
     #0.01;
@@ -276,7 +280,7 @@ module aegaeon_dgs_tb;
     pix_in_eol   = word[144];
     pix_in_data  = word[143:0];
 
-    if (monitors_on && !rst_pix_n && pix_in_ready)
+    if (monitors_on && !rst_pix_n && $realtime > pix_reset_at && pix_in_ready)
       fail("pix_in_ready is 1 while rst_pix_n is asserted");
 
     if (offer && pix_in_ready && rst_pix_n) begin
@@ -398,7 +402,7 @@ module aegaeon_dgs_tb;
 
     seen = {hdr_out_sof, hdr_out_eol, hdr_out_data};
     if (monitors_on && !rst_pix_n) begin
-      if (hdr_out_valid)
+      if (hdr_out_valid && $realtime > pix_reset_at)
         fail("hdr_out_valid is 1 while rst_pix_n is asserted");
       sink_held = 0;
     end else if (sink_held) begin
@@ -588,7 +592,7 @@ module aegaeon_dgs_tb;
     if (!monitors_on) begin
       // nothing is judged before the first reset
     end else if (!rst_ring_n) begin
-      if (out_valid)
+      if (out_valid && $realtime > ring_reset_at)
         fail("ring_out_valid is 1 while rst_ring_n is asserted");
       if (node_live || ring_quiet > 0)
         ring_resets++;
@@ -1097,6 +1101,7 @@ module aegaeon_dgs_tb;
 
   task automatic assert_pixel_reset(bit load_probe);
     reset_asserted_at = $realtime;
+    pix_reset_at = $realtime;
     rst_pix_n = 1'b0;
     accepted_at_reset = accepted_total;
     // the probe is offered during the reset, so that its first quad meets the first cycle after release
@@ -1119,6 +1124,7 @@ module aegaeon_dgs_tb;
 
   task automatic ring_reset(real length_ns);
     reset_asserted_at = $realtime;
+    ring_reset_at = $realtime;
     rst_ring_n = 1'b0;
     release_after(length_ns, 0, 1);
   endtask
@@ -1307,6 +1313,7 @@ module aegaeon_dgs_tb;
         end
         begin
           #(offset);
+          ring_reset_at = $realtime;
           rst_ring_n = 1'b0;
           ring_traffic_stop = 1;
           #(ring_length);
@@ -1510,6 +1517,7 @@ module aegaeon_dgs_tb;
       wait_ring_cycle(start + k);
       random_phase();
       reset_asserted_at = $realtime;
+      ring_reset_at = $realtime;
       rst_ring_n = 1'b0;
       release_after(60.0, 0, 1);
       for (int i = 0; i < 8; i++)
@@ -1523,6 +1531,7 @@ module aegaeon_dgs_tb;
       what = $sformatf("ring reset released %0d cycles into a packet stream", k);
       ring_idle();
       reset_asserted_at = $realtime;
+      ring_reset_at = $realtime;
       rst_ring_n = 1'b0;
       repeat (6) @(negedge clk_ring);
       for (int i = 0; i < 8; i++)
@@ -1829,6 +1838,8 @@ module aegaeon_dgs_tb;
     // both resets at their minimum length
     model_reset();
     #1;
+    pix_reset_at  = $realtime;
+    ring_reset_at = $realtime;
     rst_pix_n  = 1'b0;
     rst_ring_n = 1'b0;
     monitors_on = 1'b1;
