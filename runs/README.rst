@@ -6,7 +6,8 @@ kit's SS Liberty) with 5% derate and 35 ps uncertainty, against the ``clk_pix`` 
 placement parasitics up to place-04, from the flow's own report after the tree and global route in the cts-grt runs,
 and from the signoff command on the extracted layout in route-01, fix-01 and clean-01. Hold, overflow and DRC are reached only
 after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in fix-01 (clean-01 lies within 2% of
-them), ``signoff_fix_01.txt`` the verdict lines of that run and ``signoff_clean_01.txt`` those of clean-01.
+them), ``signoff_fix_01.txt`` the verdict lines of that run and ``signoff_clean_01.txt`` those of clean-01. The rows
+``aegaeon_dgs_eco`` are eco-900-01's, and ``signoff_eco_900_01.txt`` holds its verdict lines.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,15 @@ them), ``signoff_fix_01.txt`` the verdict lines of that run and ``signoff_clean_
      - 110,110
      - 39,766 um2 (55.0%)
      - clean_01.rst
+   * - eco-900-01
+     - cbbf4b4 (scripts of 0486ee0)
+     - ECO round 1 on clean-01 (264 Vt swaps), GDS, full sign-off at 1,111 ps
+     - not run
+     - not run
+     - +5.1 ps
+     - +5.2 ps FF
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 110,110
+     - 39,766 um2 (55.0%)
+     - eco_900_01.rst

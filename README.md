@@ -18,14 +18,23 @@ no locked limits beside it, so its lock check was not applicable; `signoff lock`
 gives that run's figures (records in runs/). The RTL is frozen at commit cbbf4b4: later RTL changes need a reason
 from a report, a review or a failing test, named in the commit.
 
-Still open: the 900 MHz timing ECO has not been started, the cell count is over the plan's estimate, and one row of
-the design review stands (`signoff/pending`, `doc/design_review.rst`).
+The 900 MHz revision (run eco-900-01) is made by `make eco` on that database: round 1 swaps 264 cells (0.23% of
+the instances) from LVT or RVT to SLVT, touching no wire, and `signoff run signoff/aegaeon_dgs_eco.toml` on it gave
+`SIGNOFF PASS aegaeon_dgs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` (record: its
+figures were first written then), with the scan shift, design figures and clock report passing on it. The ECO and
+its sign-off ran on clean-01's build in this checkout with the scripts of commit 0486ee0, not by `make signoff` from a
+clean checkout, which now runs both levels and has not been run since. The bench's reset monitors changed in that
+commit (doc/verification.rst); bench, coverage, gate simulation and mutants were run again on the 865 MHz database
+with it and passed.
+
+Still open: `make signoff` from a clean checkout with the ECO included, the cell count over the plan's estimate, and
+one row of the design review (`signoff/pending`, `doc/design_review.rst`).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
 | `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | clean-01 | met |
 | hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | clean-01 | met |
-| 900 MHz (1,111 ps) after the timing ECO | WNS -34.3 ps, 31 endpoints at placement | place-04 | open (ECO not started) |
+| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.23%); SLVT 0.34% | eco-900-01 | met |
 | `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner | clean-01 | met |
 | full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | clean-01, `make scan-shift` | met |
 | clock gating | three gated branches (pass one, apply, frame) | RTL | done |
@@ -59,6 +68,7 @@ clock slew is judged by the signoff command's clocks check alone. The DRC deck r
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | the SDC of each mode (`func`, `shift`, `capture`), by clock and interface |
 | `flow/` | ORFS configuration by stage: floorplan, pin, macro, power-grid, scan, clock-tree and routing hooks, and the fix stage on the routed database (`flow/fix.tcl`) |
+| `eco/` | the 900 MHz timing ECO: its rounds, constraints and design description |
 | `scripts/` | reports, the floorplan check, the own checks (scan shift, four-state reset, design figures, clock report) and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | plan (the specification), interface, design review |
@@ -75,17 +85,20 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
     make signoff
 
 It builds the block from the RTL to GDS (synthesis, floorplan, placement with scan stitching, clock tree, global and
-detailed routing, fill, final report, the fix stage and its GDS), then runs `signoff run signoff/aegaeon_dgs.toml`
-and the own checks with their spoiled inputs, and fails unless the verdict is `SIGNOFF PASS` and every own check
-passed. Each stage is redone when the content of its inputs changes. From a clean checkout it took 2 h 58 min on 12
-threads (`NUM_CORES`), with a peak of 39 GB in the fix stage's reroute.
+detailed routing, fill, final report, the fix stage and its GDS) and the 900 MHz ECO on it (`make eco`), then runs
+`signoff run` on `signoff/aegaeon_dgs.toml` and on `signoff/aegaeon_dgs_eco.toml`, the own checks with their spoiled
+inputs on the signed-off database, and the scan shift, design figures and clock report on the ECO's. It fails unless
+both verdicts are `SIGNOFF PASS` and every own check passed. Each stage is redone when the content of its inputs
+changes. From a clean checkout, without the ECO, it took 2 h 58 min on 12 threads (`NUM_CORES`), with a peak of
+39 GB in the fix stage's reroute. The ECO adds about 20 minutes and its sign-off about 30.
 
     make views
 
 It writes the hand-off views of the signed-off database into `build/aegaeon_dgs/views`: the abstract LEF, the
 netlist with and without supply pins, the SDC of each mode with the port delays at the layout's clock arrival, a
 Liberty timing model at the slow and the fast corner (each written in a session of its own, without the SDC's
-driving cell), and the GDS and SPEF of the fix stage.
+driving cell), and the GDS and SPEF of the fix stage. `make views-eco` writes the same for the 900 MHz ECO into
+`build/aegaeon_dgs/views_eco`, with the ECO's mission-mode constraints.
 
 ## Test command
 
