@@ -32,14 +32,15 @@ OPENROAD    = $(PIN) openroad -no_splash -threads $(NUM_CORES) -exit
 ORFS_CORNERS = $(ORFS) CORNERS='slow fast'
 
 RTL_FILES      = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
-SDC_FILES      = $(wildcard constraints/*.sdc) flow/flow.sdc
+# The flow reads flow.sdc and what it sources, never the sign-off modes' own files.
+SDC_FILES      = $(addprefix constraints/,clocks.sdc boundary.sdc pixel_stream.sdc ring.sdc scan.sdc crossings.sdc) flow/flow.sdc
 FLOORPLAN_TCL  = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_TCL      = flow/scan_stitch.tcl flow/supplies.tcl
 CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl
 GRT_TCL        = flow/grt_pre.tcl flow/grt_post.tcl flow/stage_timing.tcl
 FINAL_TCL      = flow/final_pre.tcl flow/final_post.tcl flow/stage_timing.tcl
 
-.PHONY: all synth floorplan place cts grt route final gds fix eco views views-eco routed-image check-floorplan check-floorplan-bad early reports clean build-dir \
+.PHONY: all synth floorplan place cts grt route final gds fix eco eco-list eco-list-bad views views-eco routed-image check-floorplan check-floorplan-bad early reports clean build-dir \
         ci ci-function ci-flow bench mutants model-test
 
 all: place check-floorplan
@@ -172,6 +173,7 @@ ORFS_ECO    = $(ORFS_CORNERS) FLOW_VARIANT=eco900
 $(eval $(call stage_stamp,eco,eco/vt_swap.tcl eco/apply_swaps.tcl eco/flow_900.sdc))
 
 eco: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory eco-list
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FIX_RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	rm -rf $(ECO_RESULTS)
@@ -186,6 +188,23 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FIX_RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	cp $(ECO_RESULTS)/eco_round1_swaps.txt $(ECO_REPORTS)/eco_round1_instances.txt
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
+# The committed round list is a deliverable: a rebuilt round must equal it.
+ECO_LIST = eco/round1_instances.txt
+
+eco-list:
+	sort $(ECO_RESULTS)/eco_round1_swaps.txt > $(ECO_REPORTS)/eco_round1_sorted.txt
+	grep -v '^#' $(ECO_LIST) | diff $(ECO_REPORTS)/eco_round1_sorted.txt - > $(ECO_REPORTS)/eco_round1_diff.txt || \
+	  { head -20 $(ECO_REPORTS)/eco_round1_diff.txt; echo "FAIL: the rebuilt ECO round differs from $(ECO_LIST)"; exit 1; }
+	@echo "eco-list: $$(grep -vc '^#' $(ECO_LIST)) swaps equal $(ECO_LIST)"
+
+# The same comparison against a spoiled list (one swap dropped, one cell
+# changed) must fail.
+eco-list-bad:
+	tests/cases/eco_list_bad/spoil.sh $(ECO_LIST) $(WORK)/eco_list_bad.txt
+	! $(MAKE) --no-print-directory eco-list ECO_LIST=$(WORK)/eco_list_bad.txt > $(WORK)/eco_list_bad.log 2>&1
+	grep -q "FAIL: the rebuilt ECO round differs" $(WORK)/eco_list_bad.log
+	cat $(WORK)/eco_list_bad.log
+
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report
 
@@ -195,36 +214,66 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # HAND-OFF VIEWS
 # Abstract, netlists, each mode's constraints at this layout's clock arrival,
 # a timing model at the slow and the fast corner (one session each), and the
-# GDS and parasitics, for the signed-off database (views) and the 900 MHz ECO
-# (views-eco, whose mission mode reads the ECO's constraints).
-VIEWS     = $(WORK)/views
-VIEWS_ECO = $(WORK)/views_eco
+# GDS, for the signed-off database (views) and the 900 MHz ECO (views-eco,
+# whose mission mode reads the ECO's constraints). Parasitics at each corner
+# and the timing of each mode at each corner come from the level's sign-off
+# run, which make signoff leaves in place. The abstract and the models are
+# then read back around a black-box wrapper, at each corner.
+VIEWS         = $(WORK)/views
+VIEWS_ECO     = $(WORK)/views_eco
+VIEW_OPENROAD = $(PIN) openroad -no_splash -threads 2 -exit
 
 define write_views
+	@for file in report.json layout/final.odb parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef; do \
+	  [ -f $(4)/$$file ] || { echo "views: no $(4)/$$file, so run make signoff first"; exit 1; }; \
+	done
 	rm -rf $(2)
 	mkdir -p $(2)
 	ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OUT=$(2) VIEW=layout $(OPENROAD) scripts/write_views.tcl
 	for mode in func shift capture; do \
 	  sdc_dir=$(PROJECT)/constraints; [ $$mode = func ] && sdc_dir=$(3); \
-	  ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OUT=$(2) SDC_DIR=$$sdc_dir VIEW=sdc MODE=$$mode $(OPENROAD) scripts/write_views.tcl > $(2)/sdc_$$mode.log 2>&1 || { tail $(2)/sdc_$$mode.log; exit 1; }; \
+	  ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OUT=$(2) SDC_DIR=$$sdc_dir VIEW=sdc MODE=$$mode LIBERTY_COPIES=$(4)/liberty $(OPENROAD) scripts/write_views.tcl > $(2)/sdc_$$mode.log 2>&1 || { tail $(2)/sdc_$$mode.log; exit 1; }; \
 	done
 	for corner in slow fast; do \
-	  ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OUT=$(2) SDC_DIR=$(3) VIEW=lib CORNER=$$corner $(OPENROAD) scripts/write_views.tcl > $(2)/lib_$$corner.log 2>&1 || { tail $(2)/lib_$$corner.log; exit 1; }; \
+	  ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef OUT=$(2) SDC_DIR=$(3) VIEW=lib CORNER=$$corner LIBERTY_COPIES=$(4)/liberty $(OPENROAD) scripts/write_views.tcl > $(2)/lib_$$corner.log 2>&1 || { tail $(2)/lib_$$corner.log; exit 1; }; \
 	done
 	cp $(1)/6_final.gds $(2)/aegaeon_dgs.gds
-	cp $(1)/6_final.spef $(2)/aegaeon_dgs.spef
+	cp $(1)/6_final.spef $(2)/aegaeon_dgs_flow.spef
+	for corner in SS TT FF; do cp $(4)/parasitics/$$corner.spef $(2)/aegaeon_dgs_$$corner.spef; done
+	python3 scripts/view_timing.py --odb $(1)/6_final.odb --signoff $(4) --func-sdc $(3) --out $(2) --openroad '$(VIEW_OPENROAD)' --jobs 3
+	for corner in slow fast; do \
+	  report=$(2)/read_back_$$(echo $$corner | tr a-z A-Z).txt; \
+	  VIEWS=$(2) CORNER=$$corner $(VIEW_OPENROAD) scripts/read_views.tcl > $$report 2>&1 || { grep "FAIL\|read-back" $$report; tail -3 $$report; exit 1; }; \
+	  grep "read-back" $$report; \
+	done
 	ls -l $(2)
 endef
 
 views: fix
-	$(call write_views,$(FIX_RESULTS),$(VIEWS),$(PROJECT)/constraints)
+	$(call write_views,$(FIX_RESULTS),$(VIEWS),$(PROJECT)/constraints,$(SIGNOFF_OUT))
 
 views-eco: eco
-	$(call write_views,$(ECO_RESULTS),$(VIEWS_ECO),$(PROJECT)/eco/constraints)
+	$(call write_views,$(ECO_RESULTS),$(VIEWS_ECO),$(PROJECT)/eco/constraints,$(SIGNOFF_ECO_OUT))
+
+# The read-back of spoiled copies of the views (a Liberty pin removed, a LEF
+# pin renamed, the timing arcs of a data pin removed) must fail on each.
+.PHONY: views-bad
+
+views-bad:
+	@[ -f $(VIEWS)/aegaeon_dgs_slow.lib ] || { echo "views-bad: no views in $(VIEWS), so run make views first"; exit 1; }
+	rm -rf $(WORK)/views_bad
+	VIEWS=$(VIEWS) OUT=$(WORK)/views_bad $(VIEW_OPENROAD) tests/cases/views_bad/spoil.tcl
+	! VIEWS=$(WORK)/views_bad/pins CORNER=slow $(VIEW_OPENROAD) scripts/read_views.tcl > $(WORK)/views_bad.txt 2>&1
+	! VIEWS=$(WORK)/views_bad/arcs CORNER=slow $(VIEW_OPENROAD) scripts/read_views.tcl >> $(WORK)/views_bad.txt 2>&1
+	grep "FAIL\|read-back" $(WORK)/views_bad.txt
+	while read -r failure; do grep -q "FAIL: .*$$failure" $(WORK)/views_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/views_bad/expected.txt
 
 # The picture in runs/ and the README
-routed-image: $(FIX_RESULTS)/6_final.gds
-	GDS=$< LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp IMAGE=runs/routed.png $(PIN) klayout -zz -r scripts/routed_image.py
+# The picture is drawn from the fix stage's GDS as it stands, without a
+# prerequisite, so that a stale stage stamp never starts the flow for it.
+routed-image:
+	test -f $(FIX_RESULTS)/6_final.gds
+	GDS=$(FIX_RESULTS)/6_final.gds LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef IMAGE=runs/routed.png $(PIN) klayout -zz -r scripts/routed_image.py
 
 reports: $(RESULTS)/3_place.odb
 	ODB=$< $(OPENROAD) scripts/cells_by_unit.tcl | tee $(REPORTS)/place_cells_by_unit.txt
@@ -283,8 +332,10 @@ ci:
 ODB        ?= $(FIX_RESULTS)/6_final.odb
 SPEF       ?= $(if $(ESTIMATE),,$(FIX_RESULTS)/6_final.spef)
 ESTIMATE   ?=
+# Outputs of the ECO's own checks carry a prefix, so that both levels' stay apart.
+CHECK_TAG  ?=
 
-.PHONY: xcheck xcheck-bad figures figures-bad clock-report clock-report-bad signoff own-checks own-checks-bad
+.PHONY: xcheck xcheck-bad figures figures-bad clock-report clock-report-bad signoff signoff-base signoff-eco
 
 xcheck: $(RESULTS)/1_2_yosys.v
 	OUT=$(WORK)/xcheck $(PIN) scripts/reset_xcheck.sh rtl
@@ -309,8 +360,8 @@ figures-bad: $(RESULTS)/3_place.odb | build-dir
 # One corner a session, so that each corner's views stay apart.
 clock-report: | build-dir
 	for corner in slow fast; do \
-	  CORNER=$$corner ODB=$(ODB) SPEF=$(SPEF) ESTIMATE=$(ESTIMATE) $(OPENROAD) scripts/clock_report.tcl > $(WORK)/clock_report_$$corner.txt 2>&1; \
-	  code=$$?; grep -v STA-1212 $(WORK)/clock_report_$$corner.txt; [ $$code -eq 0 ] || exit 1; \
+	  CORNER=$$corner ODB=$(ODB) SPEF=$(SPEF) ESTIMATE=$(ESTIMATE) $(OPENROAD) scripts/clock_report.tcl > $(WORK)/$(CHECK_TAG)clock_report_$$corner.txt 2>&1; \
+	  code=$$?; grep -v STA-1212 $(WORK)/$(CHECK_TAG)clock_report_$$corner.txt; [ $$code -eq 0 ] || exit 1; \
 	done
 
 clock-report-bad: $(RESULTS)/5_1_grt.odb | build-dir
@@ -329,7 +380,7 @@ SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 .PHONY: scan-shift scan-shift-bad
 
 scan-shift:
-	scripts/scan_shift.sh $(SCAN_ODB) $(SCAN_CHAINS) $(WORK)/scan_shift
+	scripts/scan_shift.sh $(SCAN_ODB) $(SCAN_CHAINS) $(WORK)/$(CHECK_TAG)scan_shift
 
 scan-shift-bad: $(RESULTS)/3_place.odb
 	ODB=$< CHAINS=$(REPORTS)/scan_chains.txt OUT=$(WORK)/scan_bad.odb $(OPENROAD) tests/cases/scan_bad/spoil.tcl
@@ -339,7 +390,7 @@ scan-shift-bad: $(RESULTS)/3_place.odb
 	grep -q "^scan-shift: $$((16 - $$(wc -l < tests/cases/scan_bad/expected.txt))) passed," $(WORK)/scan_bad.txt
 
 OWN_CHECKS     = scan-shift xcheck figures clock-report
-OWN_CHECKS_BAD = scan-shift-bad xcheck-bad figures-bad clock-report-bad
+OWN_CHECKS_BAD = scan-shift-bad xcheck-bad figures-bad clock-report-bad eco-list-bad
 
 # SIGN-OFF
 # The command and every own check run on the signed-off database and on the
@@ -347,30 +398,47 @@ OWN_CHECKS_BAD = scan-shift-bad xcheck-bad figures-bad clock-report-bad
 # verdicts are SIGNOFF PASS and every own check passed.
 SIGNOFF_OUT     = $(WORK)/signoff
 SIGNOFF_ECO_OUT = $(WORK)/signoff_eco
-ECO_CHECK_VARS  = ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SCAN_ODB=$(ECO_RESULTS)/6_final.odb
+ECO_CHECK_VARS  = ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SCAN_ODB=$(ECO_RESULTS)/6_final.odb CHECK_TAG=eco_
 OWN_CHECKS_ECO  = scan-shift figures clock-report
 
-signoff: fix eco
+# The base level's checks run while the ECO round is built, and each level's
+# own checks follow its sign-off run: make -j2 on the two halves.
+signoff:
 	@mkdir -p $(WORK)/own_checks
-	-$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(WORK)/signoff.log
-	-$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(WORK)/signoff_eco.log
-	@failed=0; \
-	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
-	  if $(MAKE) --no-print-directory $$check > $(WORK)/own_checks/$$check.log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "own check $$check: $$result"; \
-	done; \
-	for check in $(OWN_CHECKS_ECO); do \
-	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(WORK)/own_checks/eco_$$check.log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "own check $$check (eco): $$result"; \
-	done; \
-	verdict=$$(tail -1 $(WORK)/signoff.log); \
-	verdict_eco=$$(tail -1 $(WORK)/signoff_eco.log); \
+	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	@failed=$$(cat $(WORK)/own_checks/failed_base $(WORK)/own_checks/failed_eco 2>/dev/null | awk '{s += $$1} END {print s + 0}'); \
+	[ -f $(WORK)/own_checks/failed_base ] && [ -f $(WORK)/own_checks/failed_eco ] || { echo "own checks did not run"; failed=$$((failed + 1)); }; \
+	cat $(WORK)/own_checks/summary_base $(WORK)/own_checks/summary_eco 2>/dev/null; \
+	verdict=$$(tail -1 $(WORK)/signoff.log 2>/dev/null); \
+	verdict_eco=$$(tail -1 $(WORK)/signoff_eco.log 2>/dev/null); \
 	echo "signoff: $$verdict"; \
 	echo "signoff (eco): $$verdict_eco"; \
 	echo "own checks: $$failed failed"; \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) false;; esac && \
 	case "$$verdict_eco" in "SIGNOFF PASS"*) ;; *) false;; esac && \
 	[ $$failed -eq 0 ]
+
+signoff-base: fix
+	@mkdir -p $(WORK)/own_checks
+	@rm -f $(WORK)/own_checks/failed_base $(WORK)/own_checks/summary_base
+	-$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(WORK)/signoff.log 2>&1
+	@failed=0; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+	  if $(MAKE) --no-print-directory $$check > $(WORK)/own_checks/$$check.log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "own check $$check: $$result" >> $(WORK)/own_checks/summary_base; \
+	done; \
+	echo $$failed > $(WORK)/own_checks/failed_base
+
+signoff-eco: eco
+	@mkdir -p $(WORK)/own_checks
+	@rm -f $(WORK)/own_checks/failed_eco $(WORK)/own_checks/summary_eco
+	-$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_ECO_OUT) > $(WORK)/signoff_eco.log 2>&1
+	@failed=0; \
+	for check in $(OWN_CHECKS_ECO); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(WORK)/own_checks/eco_$$check.log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "own check $$check (eco): $$result" >> $(WORK)/own_checks/summary_eco; \
+	done; \
+	echo $$failed > $(WORK)/own_checks/failed_eco
 
 # FULL-SIZE TESTS
 # The full frame and the two large regions of the design review, generated by

@@ -4,8 +4,13 @@ set clk_ring_period 10000
 source $sdc_dir/clocks.sdc
 
 # MODE
-# Capture mode holds scan enable off, so the flops take their functional inputs.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free here, not held at 0. The tester drops it between the
+# last shift edge and the capture edge at the test clock, so its tree to every
+# scan flop's SE pin and every clock gate's test enable must settle within one
+# test-clock period (setup) and must not reach a flop before the shift edge
+# that precedes it has been taken (hold). Its budget is the scan ports'
+# (scan.sdc). With it free, capture mode also times the shift paths, which
+# shift mode times on their own as well.
 # Test mode bypasses the reset synchronizers during capture.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -14,3 +19,11 @@ source $sdc_dir/pixel_stream.sdc
 source $sdc_dir/ring.sdc
 source $sdc_dir/scan.sdc
 source $sdc_dir/crossings.sdc
+
+# SCAN ENABLE AGAINST THE RING CLOCK
+# The tester drives clk_ring from the same test clock. scan.sdc times scan_en
+# against clk_pix only, which leaves the ring-domain scan flops (chain 15) to
+# the asynchronous-crossing bound of crossings.sdc and without a hold check.
+# The same budget against clk_ring times them as the clk_pix flops are timed.
+set_input_delay {*}$ring_clock -max [expr {$clk_ring_period * 0.40}] -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]

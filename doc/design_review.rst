@@ -48,7 +48,8 @@ named as in design.json (``test=NAME``). A row whose cover is marked open has no
      - major
      - Synchronous resets everywhere; only the three port-qualifying flops keep an asynchronous reset, each with a scan
        multiplexer.
-     - scan insertion report and the scan shift simulation (open: first full pass)
+     - scan insertion report and ``make scan-shift`` (16 of 16 chains through the final netlist of both revisions);
+       capture mode times ``scan_en`` to every SE pin and clock gate at the test clock (constraints/capture.sdc)
    * - R6
      - A region of 1,024 x 512 quads with medium clipped in 300,000 quads: 17-bit saturating counts tie every score
        and medium wins, where short should.

@@ -355,6 +355,44 @@ stack stands alone (the first layout's M5 to M8 stacks broke M6.W.2 and V7.M7.EN
 of the V6, V7 and V8 arrays is set by hand to the deck's spacing. Each macro is joined from its M4 pins to its own M5
 straps and the core's M6 straps, which M7, M8 and M9 cross. Signals route on M2 to M7.
 
+Timing ECO
+----------
+
+The 900 MHz revision is made from the database signed off at 865 MHz by rounds of changes on the routed database, at
+1,111 ps in mission mode. The RTL, the flow's scripts and the 865 MHz build stay as they are, so ``make`` still
+rebuilds the frozen database, and ``make eco`` rebuilds each round from it. Every round is signed off by its own
+configuration (signoff/aegaeon_dgs_eco.toml), whose limits equal the base's except for the ``clk_pix`` period of
+1.111 ns in ``func``.
+
+What a round may change, and what it must keep:
+
+* Ports, logic (only sizes, threshold voltages and buffers may differ), the clock tree with its root buffers and
+  gaters, placement of every existing cell, pins, pin order and outline are kept, and the frozen check compares each
+  with the 865 MHz database.
+* The power grid is kept. M8 and M9 carry the grid alone, so any round can hold them and the V8 array. M7 carries both
+  grid straps and a few signal wires, and M5 and M6 carry straps beside signals, so a round that reroutes a net can
+  hold only M8, M9 and V8.
+* A round that touches no wire holds every layer, M1 to M9 and V1 to V8, which shows that nothing was rerouted.
+* A round touches at most 5% of the instances (cells added, removed, resized or moved, over the placed cells), a goal
+  of the ECO's configuration, and the round's script stops before writing anything above that share.
+* The list of changed instances (instance, old cell, new cell) is committed for each round, and ``make eco`` fails
+  when the rebuilt round differs from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 20 20 20
+
+   * - round
+     - may change
+     - setup slack at 1,111 ps, before and after
+     - instances touched
+     - checks passed
+   * - 1 (eco/round1_instances.txt)
+     - threshold voltage of placed cells, same footprint and pins; no wire
+     - -36.1 ps (73 endpoints, flow timing) to +5.1 ps (sign-off, SS)
+     - 264 (251 LVT and 13 RVT to SLVT), 0.24% of 109,639 placed cells
+     - frozen with every layer held, equiv, rtl, lvs and the full sign-off (run eco-900-01)
+
 Sizes and margins
 -----------------
 

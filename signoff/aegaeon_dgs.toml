@@ -23,6 +23,13 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# scan_en is free in capture mode only (func and shift hold it by case
+# analysis); it has the scan ports' budget there.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_pct = [0, 40]
+
 [[timing.port]]
 name = ["pix_in_*"]
 modes = ["shift", "capture"]

@@ -1,4 +1,4 @@
-include = "signoff/aegaeon_dgs.limits.toml"
+include = "signoff/aegaeon_dgs_eco.limits.toml"
 design = "eco/design.json"
 
 [files]
@@ -6,15 +6,22 @@ synth = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/base/1_2_yosys.v"
 odb = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/eco900/6_final.odb"
 gds = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/eco900/6_final.gds"
 
+# A timing ECO round starts from the signed-off 865 MHz database and may
+# change cell sizes and threshold voltages only. Ports, logic, the clock tree
+# (root buffers, gaters and sinks), placement, pins and outline stay; round 1
+# touches no wire, so every routing layer and via layer, the power grid on
+# M5 to M9 among them, is held as well.
 [frozen]
 start = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/fix/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "round 1 swaps threshold-voltage flavours of placed cells in place"
 
-[[timing.clock]]
-name = ["clk_pix"]
-modes = ["func"]
-period_ns = 1.111
-uncertainty_ns = [0.008, 0.035]
+# The ECO's own bound: a round touches at most 5% of the instances (cells
+# added, removed, resized or moved, as the frozen check counts them).
+[[goal]]
+figure = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 5
 
 [[mode]]
 name = "func"
@@ -32,6 +39,13 @@ sdc = ["constraints/capture.sdc"]
 name = ["scan_in*", "scan_out*"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# scan_en is free in capture mode only (func and shift hold it by case
+# analysis); it has the scan ports' budget there.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_pct = [0, 40]
 
 [[timing.port]]
 name = ["pix_in_*"]
