@@ -8,11 +8,61 @@ model/test_model.py checks it on 14 hand-computed results. The bench checks prot
 accepts a transfer in reset, ``hdr_out_valid`` and its data hold until taken, and every word leaving the ring is a
 well-formed packet (a downstream node model).
 
-The reset checks (no ``pix_in_ready``, ``hdr_out_valid`` or ``ring_out_valid`` while the reset of its domain is
-asserted) start after the time step in which the reset was asserted. At the ECO's 1,111 ps period a pixel reset in
-the commit run fell exactly on a clock edge, and the monitor at that edge read ``pix_in_ready`` before the
-asynchronous reset could clear it in the same time step, and the run failed. With the checks starting one time step
-later the run passes at both periods. The waveform at the failing edge was not inspected.
+The reset checks judge ``pix_in_ready``, ``hdr_out_valid`` and ``ring_out_valid``, which must fall as soon as the
+reset of their domain is asserted and stay 0 while it is. Each port flop clears through the synchronizer's
+asynchronous clear, which in RTL takes two nonblocking updates inside the time step of the assertion. A check in that
+time step can therefore read the old value, and a ``#0`` wait does not help, because it resumes ahead of nonblocking
+updates. The checks now judge as follows:
+
+* 1 ps after a reset is asserted (the bench's precision, so the first time step after the assertion's own), each
+  output of that domain must be 0 and must have fallen no later than the assertion. The time of its last fall is
+  recorded, so a clock edge in that time step can't hide a late fall.
+* At every falling edge of ``clk_pix`` or ``clk_ring`` after the assertion's time step, the outputs must be 0 while
+  the reset is asserted.
+
+Before this, the commit run (seed 1) at the ECO's 1,111 ps period failed once with ``pix_in_ready is 1 while
+rst_pix_n is asserted``, at the pixel reset of the step "ring reset 2 ring cycles after a pixel reset". We dumped
+the waveform of that run and traced the order of events in the failing time step. The 1 ps precision rounds the
+half period, so ``clk_pix`` runs at 1,112 ps with edges every 556 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time (ns)
+     - event
+     - ``rst_pix_n``
+     - ``u_reset_sync_pix.stage2``
+     - ``pix_in_ready``
+   * - 354,212.588
+     - ``clk_pix`` rises
+     - 1
+     - 1
+     - 1
+   * - 354,213.144
+     - ``rst_pix_n`` is asserted
+     - 0
+     - 1
+     - 1
+   * - 354,213.144
+     - ``clk_pix`` falls, and the edge monitor samples
+     - 0
+     - 1
+     - 1
+   * - 354,213.144
+     - the synchronizer clears, then the port flop
+     - 0
+     - 0
+     - 0
+   * - 354,213.700
+     - ``clk_pix`` rises
+     - 0
+     - 0
+     - 0
+
+``pix_in_ready`` fell in the time step of the assertion and was 0 at every later edge of the reset, so the design
+met the rule and the failure was a race in the monitor. With the checks above, the bench passes at 1,111 and 1,156 ps.
+Copies of the RTL in which one port flop is reset only at the clock, or holds across the first edge after the
+assertion, fail the bench for each of the three outputs.
 
 Runs
 ----

@@ -73,22 +73,39 @@ module aegaeon_dgs_tb;
   logic rst_pix_n  = 1'b1;
   logic rst_ring_n = 1'b1;
   bit   monitors_on = 1'b0;   // outputs are judged only once a reset has acted
-  // A reset asserted at a clock edge reaches the outputs in the same time step, after the
-  // monitor at that edge has sampled them, so the reset checks start after the assertion time.
+  // A reset clears the port flops through the synchronizer's asynchronous clear, two nonblocking
+  // updates after the assertion, so a check in the assertion's own time step (#0 included) can read
+  // them still high. The edge monitors skip that time step, and the fall is judged 1 ps (the
+  // precision) later from the time at which each output last fell.
   realtime pix_reset_at  = 0.0;
   realtime ring_reset_at = 0.0;
+  realtime ready_fell_at      = 0.0;
+  realtime hdr_valid_fell_at  = 0.0;
+  realtime ring_valid_fell_at = 0.0;
+
+  always @(negedge pix_in_ready) ready_fell_at = $realtime;
+  always @(negedge hdr_out_valid) hdr_valid_fell_at = $realtime;
+  always @(negedge ring_out_valid) ring_valid_fell_at = $realtime;
 
   always @(negedge rst_pix_n) begin
-    #0.01;
-    if (monitors_on && (pix_in_ready || hdr_out_valid))
-      fail($sformatf("pix_in_ready %0b and hdr_out_valid %0b must fall as rst_pix_n is asserted",
-                     pix_in_ready, hdr_out_valid));
+    realtime asserted;
+    asserted = $realtime;
+    #1ps;
+    if (monitors_on && (pix_in_ready || ready_fell_at > asserted))
+      fail($sformatf("pix_in_ready must fall as rst_pix_n is asserted at %0.3f ns: now %0b, last fell at %0.3f ns",
+                     asserted, pix_in_ready, ready_fell_at));
+    if (monitors_on && (hdr_out_valid || hdr_valid_fell_at > asserted))
+      fail($sformatf("hdr_out_valid must fall as rst_pix_n is asserted at %0.3f ns: now %0b, last fell at %0.3f ns",
+                     asserted, hdr_out_valid, hdr_valid_fell_at));
   end
 
   always @(negedge rst_ring_n) begin
-    #0.01;
-    if (monitors_on && ring_out_valid)
-      fail("ring_out_valid must fall as rst_ring_n is asserted");
+    realtime asserted;
+    asserted = $realtime;
+    #1ps;
+    if (monitors_on && (ring_out_valid || ring_valid_fell_at > asserted))
+      fail($sformatf("ring_out_valid must fall as rst_ring_n is asserted at %0.3f ns: now %0b, last fell at %0.3f ns",
+                     asserted, ring_out_valid, ring_valid_fell_at));
   end
 
   // clk_pix edges since rst_pix_n last rose
