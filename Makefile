@@ -214,11 +214,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # HAND-OFF VIEWS
 # Abstract, netlists, each mode's constraints at this layout's clock arrival,
 # a timing model at the slow and the fast corner (one session each), and the
-# GDS, for the signed-off database (views) and the 900 MHz ECO (views-eco,
-# whose mission mode reads the ECO's constraints). Parasitics at each corner
-# and the timing of each mode at each corner come from the level's sign-off
-# run, which make signoff leaves in place. The abstract and the models are
-# then read back around a black-box wrapper, at each corner.
+# GDS and the flow's SPEF, for the signed-off database (views) and the 900 MHz
+# ECO (views-eco, whose mission mode reads the ECO's constraints). The SPEF of
+# each corner is the level's sign-off run's, which make signoff leaves in
+# place, and each mode is timed at each corner on the files that run read.
+# The abstract and the models are then read back around a black-box wrapper.
 VIEWS         = $(WORK)/views
 VIEWS_ECO     = $(WORK)/views_eco
 VIEW_OPENROAD = $(PIN) openroad -no_splash -threads 2 -exit
@@ -243,7 +243,7 @@ define write_views
 	python3 scripts/view_timing.py --odb $(1)/6_final.odb --signoff $(4) --func-sdc $(3) --out $(2) --openroad '$(VIEW_OPENROAD)' --jobs 3
 	for corner in slow fast; do \
 	  report=$(2)/read_back_$$(echo $$corner | tr a-z A-Z).txt; \
-	  VIEWS=$(2) CORNER=$$corner $(VIEW_OPENROAD) scripts/read_views.tcl > $$report 2>&1 || { grep "FAIL\|read-back" $$report; tail -3 $$report; exit 1; }; \
+	  VIEWS=$(2) CORNER=$$corner $(VIEW_OPENROAD) scripts/view_read_back.tcl > $$report 2>&1 || { grep "FAIL\|read-back" $$report; tail -3 $$report; exit 1; }; \
 	  grep "read-back" $$report; \
 	done
 	ls -l $(2)
@@ -263,8 +263,8 @@ views-bad:
 	@[ -f $(VIEWS)/aegaeon_dgs_slow.lib ] || { echo "views-bad: no views in $(VIEWS), so run make views first"; exit 1; }
 	rm -rf $(WORK)/views_bad
 	VIEWS=$(VIEWS) OUT=$(WORK)/views_bad $(VIEW_OPENROAD) tests/cases/views_bad/spoil.tcl
-	! VIEWS=$(WORK)/views_bad/pins CORNER=slow $(VIEW_OPENROAD) scripts/read_views.tcl > $(WORK)/views_bad.txt 2>&1
-	! VIEWS=$(WORK)/views_bad/arcs CORNER=slow $(VIEW_OPENROAD) scripts/read_views.tcl >> $(WORK)/views_bad.txt 2>&1
+	! VIEWS=$(WORK)/views_bad/pins CORNER=slow $(VIEW_OPENROAD) scripts/view_read_back.tcl > $(WORK)/views_bad.txt 2>&1
+	! VIEWS=$(WORK)/views_bad/arcs CORNER=slow $(VIEW_OPENROAD) scripts/view_read_back.tcl >> $(WORK)/views_bad.txt 2>&1
 	grep "FAIL\|read-back" $(WORK)/views_bad.txt
 	while read -r failure; do grep -q "FAIL: .*$$failure" $(WORK)/views_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/views_bad/expected.txt
 

@@ -17,13 +17,13 @@ foreach key {ODB SPEF} {
   }
 }
 set view $::env(VIEW)
-if {$view ni {layout sdc lib}} {
-  stop "VIEW is $view, not layout, sdc or lib"
+if {$view ni {layout sdc lib timing}} {
+  stop "VIEW is $view, not layout, sdc, lib or timing"
 }
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_libs [dict create slow SS fast FF]
+set corner_libs [dict create slow SS typical TT fast FF]
 if {![dict exists $corner_libs $corner]} {
-  stop "CORNER is $corner, not slow or fast"
+  stop "CORNER is $corner, not slow, typical or fast"
 }
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "$project/constraints"}]/$mode.sdc
@@ -49,20 +49,49 @@ if {$view eq "layout"} {
 # One corner and one mode a session: with both corners loaded, the fast view
 # would get the slow corner's clock-to-output.
 set suffix [dict get $corner_libs $corner]
+set libraries {}
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   foreach flavour {LVT RVT SLVT} {
     set found [lsort [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_*.lib*]]
     if {![llength $found]} {
       stop "no $group $flavour $suffix library"
     }
-    read_liberty [lindex $found 0]
+    lappend libraries [lindex $found 0]
   }
 }
 foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $kit/lib/NLDM/$macro.lib
+  lappend libraries $kit/lib/NLDM/$macro.lib
+}
+
+# The kit's clock gates make GCLK conditional on ENA and SE, and under the
+# scan modes' constants OpenSTA turns the rising CLK to GCLK arc off, so no
+# gated register sees a clock edge. The sign-off run reads mended copies
+# of those libraries, kept under its own folder at the kit's path
+# (LIBERTY_COPIES), and a copy found there is read in place of the original.
+foreach library $libraries {
+  set copy [expr {[info exists ::env(LIBERTY_COPIES)] ? "$::env(LIBERTY_COPIES)[file normalize $library]" : ""}]
+  if {$copy ne "" && [file exists $copy]} {
+    puts "views: $copy in place of $library"
+    set library $copy
+  }
+  read_liberty $library
 }
 read_db $::env(ODB)
+
+# Some net names from synthesis hold a '/', so the sign-off extraction writes
+# '|' as its hierarchy divider. read_spef splits names at the session's
+# divider, which is set to the file's for the read.
+set spef [open $::env(SPEF)]
+set divider /
+while {[gets $spef line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+    break
+  }
+}
+close $spef
+sta::set_path_divider $divider
 read_spef $::env(SPEF)
+sta::set_path_divider /
 set ::clock_tree_built 1
 
 # The mode's constraints go out as the timer holds them, with the port delays
@@ -71,6 +100,34 @@ if {$view eq "sdc"} {
   read_sdc $sdc
   write_sdc -no_timestamp $::env(OUT)/aegaeon_dgs_$mode.sdc
   puts "views: $mode constraints written"
+  exit 0
+}
+
+# Timing reports read the sign-off run's parasitics of this corner (SPEF), and
+# the figures file holds the slacks in ns for the summary.
+if {$view eq "timing"} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  file mkdir $::env(OUT)/timing
+  set name ${mode}_$suffix
+  set report $::env(OUT)/timing/$name.rpt
+
+  report_parasitic_annotation > $report
+  report_worst_slack -max -digits 4 >> $report
+  report_tns -max -digits 4 >> $report
+  report_worst_slack -min -digits 4 >> $report
+  report_tns -min -digits 4 >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 4 >> $report
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 4 >> $report
+
+  set to_ns [expr {[sta::time_ui_sta 1] * 1e9}]
+  set figures [open $::env(OUT)/timing/$name.figures w]
+  puts $figures "setup_wns_ns [format %.6f [expr {[sta::worst_slack -max] * $to_ns}]]"
+  puts $figures "setup_tns_ns [format %.6f [expr {[sta::total_negative_slack -max] * $to_ns}]]"
+  puts $figures "hold_wns_ns [format %.6f [expr {[sta::worst_slack -min] * $to_ns}]]"
+  puts $figures "hold_tns_ns [format %.6f [expr {[sta::total_negative_slack -min] * $to_ns}]]"
+  close $figures
+  puts "views: $mode timing at $suffix written"
   exit 0
 }
 
