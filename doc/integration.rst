@@ -1,69 +1,519 @@
 Integration notes
 =================
 
-Aegaeon-DGS is delivered as one hard block, ``aegaeon_dgs``, with its GDS, LEF, Liberty, netlist, SPEF and SDC. There
-are two copies in the ISP, one per HDR pipe, each with its own register ring address (its position on the ring).
+Aegaeon-DGS is delivered as one flat hard block, ``aegaeon_dgs``, in two revisions: the 865 MHz database signed off at
+freeze and the 900 MHz revision made from it by a timing ECO of threshold-voltage swaps. Both have the same abstract,
+pins, power grid, clock tree, placement and routing, so either can be dropped into the same place in the ISP. There
+are two copies in the ISP, one per HDR pipe, each with its own position on the register ring.
+
+Measured figures come from run clean-01 for the 865 MHz revision and run eco-900-01 for the 900 MHz revision
+(runs/README.rst). Each table names its run once, in a column heading or in its title.
 
 Placement in the ISP
 --------------------
 
-The block sits in the ISP's corner beside the DRAM arbiter. Its north edge faces the pixel spine and carries all 233
-stream pins in the stream switch's order (doc/interface.rst, Pin order), so the switch's wires run straight down into
-the block without crossing. The west edge carries the clocks, resets, the register ring and scan. The south and east
-edges have no pins and can abut the arbiter.
+The block sits in the ISP's corner beside the DRAM arbiter. The die is 286.231 x 145.116 um, with the long edge north.
 
-Clocks and resets
------------------
+* North edge: the 233 stream pins on M5, in the stream switch's order (doc/interface.rst, Pin order), so the switch's
+  wires run straight down into the block without crossing.
+* West edge: the 106 clock, reset, register ring and scan pins on M4.
+* South and east edges: no pins. They can abut the arbiter.
+* Supplies: VDD and VSS as 26 north-south straps each on M9.
 
-``clk_pix`` (865 MHz, 900 MHz after the timing ECO) and ``clk_ring`` (100 MHz) are asynchronous to each other, and
-every path between them inside the block goes through a synchronizer. Both clocks enter on the west edge. The block's
-trees are built to its own registers and macros, and the clock insertion delay at the pins is reported with each
-release so that the ISP's tree can balance to it.
+Signals inside are routed on M2 to M7 and the grid uses M1 to M9. The abstract obstructs M1 to M9 over the whole
+block, so the ISP routes nothing across it.
 
-Both resets are asserted asynchronously and released through synchronizers inside, so they may come straight from the
-ISP's reset controller. Each must stay low for at least 60 ns.
+Revisions and views
+-------------------
 
-Timing budgets at the ports
----------------------------
+Database paths below are under ``build/aegaeon_dgs/results/asap7/aegaeon_dgs/``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - 865 MHz revision
+     - 900 MHz revision
+   * - run
+     - clean-01
+     - eco-900-01
+   * - flow variant
+     - ``fix``
+     - ``eco900``, made by ``make eco`` from the ``fix`` database
+   * - database
+     - ``fix/6_final.odb``
+     - ``eco900/6_final.odb``
+   * - netlist
+     - ``fix/6_final.v``
+     - ``eco900/6_final.v``
+   * - GDS
+     - ``fix/6_final.gds``
+     - ``eco900/6_final.gds``
+   * - SPEF
+     - ``fix/6_final.spef``
+     - ``eco900/6_final.spef``
+   * - mission-mode SDC
+     - ``constraints/func.sdc`` (``clk_pix`` 1,156 ps)
+     - ``eco/constraints/func.sdc`` (``clk_pix`` 1,111 ps)
+   * - test-mode SDC
+     - ``constraints/shift.sdc``, ``constraints/capture.sdc``
+     - the same files
+   * - sign-off configuration
+     - ``signoff/aegaeon_dgs.toml``
+     - ``signoff/aegaeon_dgs_eco.toml``
+   * - sign-off timing reports
+     - ``build/aegaeon_dgs/signoff/timing/MODE/CORNER/``
+     - ``build/aegaeon_dgs/signoff_eco/timing/MODE/CORNER/``
+   * - views
+     - ``make views``, into ``build/aegaeon_dgs/views``
+     - ``make views-eco``, into ``build/aegaeon_dgs/views_eco``
+
+Both view targets write the same set of files from their revision's final database and SPEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - ``aegaeon_dgs.lef``
+     - abstract with 339 signal pins and the VDD and VSS straps, identical in both revisions
+   * - ``aegaeon_dgs.v``, ``aegaeon_dgs_pg.v``
+     - final netlist, without and with supply pins
+   * - ``aegaeon_dgs.gds``
+     - layout of the revision
+   * - ``aegaeon_dgs.spef``
+     - extracted parasitics
+   * - ``aegaeon_dgs_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - constraints of each mode as the timer holds them, with the port delays tied to this layout's mean clock
+       arrival
+   * - ``aegaeon_dgs_slow.lib``, ``aegaeon_dgs_fast.lib``
+     - timing model of mission mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+
+There is one SPEF per revision, because the kit has one set of RC rules, which serves the slow, typical and fast
+corners alike. Each Liberty model is written in a session of its own with only its corner loaded, because with both
+loaded the fast model would get the slow clock-to-output. The SDC's driving cell is left out of the models, since it
+would otherwise be counted into every arc from an input. There is no typical-corner model.
+
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
+
+Round 1 of the ECO (``eco/vt_swap.tcl``, ``eco/apply_swaps.tcl``) changes only the threshold-voltage flavour of placed
+cells. Every swapped cell keeps its footprint, place, pins and wires. The list of swaps (instance, old cell, new cell)
+is ``eco900/eco_round1_swaps.txt``, copied to ``eco_round1_instances.txt`` in the variant's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - clean-01
+     - eco-900-01
+   * - ``clk_pix`` period in mission mode
+     - 1,156 ps (865 MHz)
+     - 1,111 ps (900 MHz)
+   * - cells swapped
+     - none
+     - 264 (251 LVT to SLVT, 13 RVT to SLVT)
+   * - share of instances changed
+     - none
+     - 0.23% of 114,708 instances, 0.24% of the 109,639 placed cells
+   * - SLVT cells
+     - 110 of 109,639 (0.10%)
+     - 374 of 109,639 (0.34%)
+   * - cells added, removed or moved, nets rerouted
+     - none
+     - 0
+   * - ports, logic, clock tree, placement, pins, pin order, outline
+     - reference
+     - unchanged (sign-off ``frozen`` check)
+
+The swaps sit in the region accumulators (123), the normalizer (72), the mask (28), the frame control (25), the
+region close unit (2) and at the top level (14). Buffers and inverters are 99 of them. The ECO netlist is proved
+equivalent to the synthesized netlist and to the frozen RTL (sign-off ``equiv`` and ``rtl``). The equivalence is
+checked with ``scan_en`` and ``test_mode`` at 0.
+
+Because the ECO wrote no wire, the power grid, the routing and the abstract are those of clean-01, and the two LEF
+files are identical. The ISP floorplan and its routing to the block do not change between revisions, and only the
+netlist, GDS, SPEF, Liberty and mission-mode SDC are replaced.
+
+Timing
+------
+
+Both revisions are timed with extracted parasitics at SS, TT and FF, with 5% derate on cells and nets, 10% on the
+macros, 35 ps setup and 8 ps hold uncertainty.
+
+.. list-table:: Clock periods
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk_pix``
+     - ``clk_ring``
+   * - func
+     - 0
+     - 0
+     - 1,156 ps (865 MHz revision), 1,111 ps (900 MHz revision)
+     - 10 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+   * - capture
+     - free (Test below)
+     - 1
+     - 10 ns
+     - 10 ns
+
+.. list-table:: Worst slack in ps
+   :header-rows: 1
+
+   * - check
+     - mode
+     - corner
+     - clean-01
+     - eco-900-01
+   * - setup
+     - func
+     - SS
+     - +8.9
+     - +5.1
+   * - setup
+     - func
+     - TT
+     - +176.2
+     - +151.5
+   * - setup
+     - func
+     - FF
+     - +250.4
+     - +225.7
+   * - hold
+     - func
+     - SS
+     - +12.5
+     - +12.5
+   * - hold
+     - func
+     - TT
+     - +8.5
+     - +8.5
+   * - hold
+     - func
+     - FF
+     - +5.2
+     - +5.2
+   * - setup
+     - shift
+     - SS
+     - +4,258.2
+     - +4,258.2
+   * - setup
+     - shift
+     - TT
+     - +4,447.1
+     - +4,447.1
+   * - setup
+     - shift
+     - FF
+     - +4,550.7
+     - +4,550.7
+   * - hold
+     - shift
+     - SS, TT, FF
+     - +12.5, +8.5, +5.2
+     - +12.5, +8.5, +5.2
+
+The worst setup path at SS runs from ``u_region_accum/w_over`` to ``w_halved[32]`` at 865 MHz and from
+``u_frame_ctrl/cfg_weight_clip[1]`` to ``u_region_close/h_clip_low[1][18]`` at 900 MHz. The worst hold path at FF
+runs from ``scan_in[5]`` to the scan input of a weight queue flop in both. Capture mode is left out of the table,
+because its constraint on ``scan_en`` is being added (Test below).
+
+Clocks
+------
+
+``clk_pix`` and ``clk_ring`` are asynchronous to each other, and every path between them inside the block ends in a
+synchronizer or in a register loaded under a synchronized handshake. Both clocks enter on the west edge. Each has its
+own tree inside the block, built to its registers and macros, with no mode multiplexer, so the test clock of shift
+and capture takes the same trees.
+
+The ISP's tree should balance each clock pin as a sink whose insertion delay is the mean arrival below. Two sources
+give it:
+
+* The sign-off figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` are the mean, over the register clock pins, of the
+  midpoint between early and late arrival. The port delays in the SDC count from this mean. It is the same in every
+  mode.
+* The own clock report (``make clock-report``) takes the late arrival without derates over every register and macro
+  clock pin, and gives the spread at SS and FF. It has no typical corner.
+
+.. list-table:: Clock arrival at the registers in ps, run clean-01
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival (sign-off)
+     - minimum (own report)
+     - mean (own report)
+     - maximum (own report)
+     - skew (own report)
+     - port registers' spread (sign-off)
+   * - ``clk_pix``
+     - SS
+     - 298.1
+     - 269.0
+     - 307.6
+     - 368.8
+     - 99.8
+     - 26.1
+   * - ``clk_pix``
+     - TT
+     - 226.9
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 23.1
+   * - ``clk_pix``
+     - FF
+     - 187.2
+     - 169.2
+     - 192.0
+     - 245.3
+     - 76.2
+     - 21.6
+   * - ``clk_ring``
+     - SS
+     - 108.2
+     - 107.9
+     - 112.9
+     - 120.0
+     - 12.2
+     - 6.7
+   * - ``clk_ring``
+     - TT
+     - 80.4
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 6.5
+   * - ``clk_ring``
+     - FF
+     - 65.1
+     - 62.5
+     - 67.1
+     - 74.4
+     - 11.9
+     - 6.8
+
+In clean-01 the own report counts 11,928 ``clk_pix`` and 956 ``clk_ring`` registers. The 18 macro clock pins on
+``clk_pix`` lie between 272.2 and 336.1 ps at SS and between 169.1 and 213.3 ps at FF, and the earliest (the row label
+buffer) is 35.4 ps ahead of the register mean at SS. The sign-off's single skew figure (``clock_skew_ns``) is 99.3 ps.
+The port registers' spread is the largest distance of a register next to a stream or ring pin from the mean. Because the
+tree is frozen, eco-900-01 gives the same arrival, skew and port spread in sign-off and in its own clock report.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 20 20
 
    * - ports
-     - outside the block
-     - inside the block
-   * - ``pix_in_*``
-     - 40% of the ``clk_pix`` period before the pin
-     - 60%, registered next to the pin
-   * - ``hdr_out_*``
-     - 45% of the period after the pin
-     - 55%, registered next to the pin (``hdr_out_ready`` too)
+     - outside the block (maximum delay)
+     - at 1,156 ps
+     - at 1,111 ps
+   * - ``pix_in_*`` in, ``pix_in_ready`` out
+     - 40% of the ``clk_pix`` period
+     - 462.4 ps
+     - 444.4 ps
+   * - ``hdr_out_*`` out, ``hdr_out_ready`` in
+     - 45% of the ``clk_pix`` period
+     - 520.2 ps
+     - 499.95 ps
    * - ``ring_*``
      - 5 ns of the 10 ns ring period
      - 5 ns
-   * - ``scan_*``, ``test_mode``
+     - 5 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` in test
      - 40% of the 10 ns test period
-     - 60%
+     - 4 ns
+     - 4 ns
 
-Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The budgets count from
-the mean arrival of the clock at the block's registers.
+Every minimum delay is 0. Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with
+5 fF. In the views' SDC each delay is tied (``-reference_pin``) to a register whose arrival is nearest the mean at
+every corner, so a budget counts from the mean arrival at the block's registers and not from its clock pin. Every
+stream port and ring output is registered next to its pin.
 
-Power
------
+The reset pins have no port budget. Inside the block each is bounded to one period of its own domain
+(``constraints/crossings.sdc``), and its release passes through a synchronizer, so the ISP need not time it.
 
-The block's supply pins are the VDD and VSS straps on M9. Its own static drop must stay within its share of the 3%
-limit of each rail, because the drops of the block and the ISP's grid add. The macro powers used for the drop are
-the specification's estimates: 3 mW for each single-port and 2 mW for each two-port macro, 34 mW in all.
+Power and IR drop
+-----------------
+
+Power is taken by the sign-off on the bench's workload run (three 512 x 80 frames, source always valid, sink always
+ready), in mission mode at TT with ``clk_pix`` at the revision's period. The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+.. list-table:: Power at the workload in mW
+   :header-rows: 1
+
+   * - part
+     - clean-01
+     - eco-900-01
+   * - total
+     - 85.6
+     - 87.5
+   * - internal
+     - 44.4
+     - 46.1
+   * - switching
+     - 5.4
+     - 5.6
+   * - leakage
+     - 1.8
+     - 1.8
+   * - clock network
+     - 7.4
+     - 7.6
+   * - sequential
+     - 9.3
+     - 9.7
+   * - combinational
+     - 2.6
+     - 2.7
+   * - macros
+     - 66.3
+     - 67.5
+
+The first four rows and the last four are two ways of dividing the total. The macros' power is what their Liberty states
+plus a fixed figure for each instance from the sign-off limits (``[power.macro_mw]`` in
+``signoff/aegaeon_dgs.limits.toml``). These are the specification's estimates of 3 mW for each of the eight
+``fakeram_256x64`` and 2 mW for each of the five register files, 34.0 mW in all. The fixed figures appear in the macros
+row but not in internal, switching or leakage. Macro power is therefore an estimate, and so is everything below that
+rests on it.
+
+The static IR drop is the sign-off's analysis at that power and at TT (0.7 V). Each net is fed with ideal supplies at
+its 26 M9 pin straps, which are the feed points, so the drop between the SoC's bumps and those straps is not in the
+figure. The specification allows 3% a rail for the block and the SoC grid together, and the SoC grid's drop adds to
+the block's.
+
+.. list-table:: Static IR drop at TT
+   :header-rows: 1
+
+   * - rail
+     - figure
+     - clean-01
+     - eco-900-01
+   * - VDD
+     - drop
+     - 1.29% (9.01 mV)
+     - 1.32% (9.25 mV)
+   * - VDD
+     - share of the 3%
+     - 43%
+     - 44%
+   * - VDD
+     - left for the SoC grid
+     - 1.71% (12.0 mV)
+     - 1.68% (11.8 mV)
+   * - VSS
+     - drop
+     - 1.23% (8.62 mV)
+     - 1.26% (8.85 mV)
+   * - VSS
+     - share of the 3%
+     - 41%
+     - 42%
+   * - VSS
+     - left for the SoC grid
+     - 1.77% (12.4 mV)
+     - 1.74% (12.2 mV)
+
+In both runs the worst point on either rail is at the equivalence table's register file (``u_region_close/eqt``) in
+the south-east corner, at (247.3, 16.1) um.
+
+Resets
+------
+
+``rst_pix_n`` and ``rst_ring_n`` are active low. Each is asserted asynchronously and released through a two-stage
+synchronizer in its own domain, so both may come straight from the ISP's reset controller. Each must be held low for
+at least 60 ns. After ``rst_pix_n`` rises, ``pix_in_ready`` rises within four ``clk_pix`` edges. What each reset
+clears is in doc/interface.rst, Resets.
+
+Every flop is reset synchronously from its domain's synchronized reset, except the three port flops
+(``pix_in_ready``, ``hdr_out_valid``, ``ring_out_valid``), which take it asynchronously. With ``test_mode`` = 1 both
+synchronizers are bypassed and each reset pin drives its domain's resets directly, the port flops' asynchronous resets
+included.
 
 Test
 ----
 
-``test_mode`` = 1 bypasses the reset synchronizers, and ``scan_en`` = 1 shifts 16 chains from ``scan_in`` to
-``scan_out``: chains 0 to 14 are clocked by ``clk_pix`` and chain 15 by ``clk_ring``, both at 10 ns in test. The scan
-flops invert, so each chain's output is its input inverted an odd or even number of times, as the chain list in the
-release states. Clock gates are held open by ``scan_en``.
+The block has full scan over 16 chains, from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 14 are clocked by
+``clk_pix`` and chain 15 by ``clk_ring``. The tester drives both clocks from the same 10 ns test clock (100 MHz) in
+shift and capture. The longest chain loads in 954 test cycles (9.54 us).
 
-Both resets must be high while the chains shift. In test mode the reset pins drive the asynchronous resets of the
-three port flops directly, and those flops sit on chains 0, 1 and 15, so a low reset holds three stages of the
-chains. With the chains of the current layout (chain 0 of 796 flops, chains 1 to 14 of 795, chain 15 of 954), chains
-0 and 15 come out true and chains 1 to 14 inverted; ``make scan-shift`` shows this on the final netlist.
+.. list-table:: Scan chains, run clean-01
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk_pix``
+     - 796
+     - true
+   * - 1 to 14
+     - ``clk_pix``
+     - 795 each
+     - inverted
+   * - 15
+     - ``clk_ring``
+     - 954
+     - true
+
+The chains hold 12,880 flops, which are every flop of the netlist except the four reset synchronizer stages. Both flop
+types on the chains (``SDFHx1``, and ``DFFASRHQNx1`` for the three port flops) have only an inverting output (QN), so a
+chain of an odd number of flops comes out inverted. The test pattern generator must take the polarity of each chain from
+the netlist, or from this table for this layout. ``make scan-shift`` shifted random, all-zero and all-one data through
+all 16 chains of the final netlist in both runs, with these lengths and polarities.
+
+The test controls work as follows:
+
+* ``test_mode`` = 1 bypasses the reset synchronizers (Resets above).
+* ``scan_en`` = 1 selects the scan input of every scan flop, and of the scan multiplexer in front of each port flop,
+  and holds every clock gate open through its test enable.
+* ``scan_en`` = 0 with ``test_mode`` = 1 is capture, in which the flops take their functional inputs and the clock
+  gates follow their functional enables.
+
+Both resets must be high while the chains shift. In test mode a low reset pin holds the three port flops, which sit on
+chains 7 (``pix_in_ready``), 9 (``hdr_out_valid``) and 15 (``ring_out_valid``), and no data passes them.
+
+The tester drops ``scan_en`` between the last shift edge and the capture edge. In capture mode
+``constraints/capture.sdc`` therefore leaves ``scan_en`` free rather than holding it at 0, with an input delay of 40% of
+the test period (4 ns) and a minimum of 0, against both ``clk_pix`` and ``clk_ring``. Its tree to every scan flop's
+SE pin and every clock gate's test enable must then settle within one test-clock period, and must not reach a flop
+before the preceding shift edge has been taken. This constraint is being added to the sign-off now and has no slack
+figure yet.
+
+Open items and estimates
+------------------------
+
+* Review S5 is open (``signoff/pending``, doc/design_review.rst). Creation numbers are not reused, so a frame that
+  creates a 3,073rd region falls back with cause 1 however few labels are live.
+* The cell count, 110,110 after synthesis at LABELS = 128 in clean-01, is over the plan's estimate of about 50,000
+  (``signoff/pending``).
+* DRC has been judged only in the 87 of the die's 435 windows drawn in each of clean-01 and eco-900-01, with 0 judged
+  markers in both. The other windows are being covered by further draws. Markers in the 17 rules that stock blocks
+  also break are not judged.
+* The SRAM and register-file macros have only typical timing views. They are used at every corner with a 10% derate
+  instead of the cells' 5% (``constraints/clocks.sdc``), and the block's Liberty models carry the same arcs, so every
+  path through a macro is an estimate. Macro power is an estimate (Power above), and so is the IR drop.
+* The sign-off figures of both runs and the capture SDC in both views folders were made with ``scan_en`` held at 0 in
+  capture mode, before the constraint described under Test.
+* clean-01 is a ``make signoff`` from a clean checkout. eco-900-01 was signed off on clean-01's build with the scripts
+  of a later commit. ``make signoff`` from a clean checkout with the ECO included has not been run yet.

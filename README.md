@@ -7,7 +7,11 @@ second pass blends the frame with that choice, feathered over half a 64-pixel ti
 one flat ASAP7 block, `aegaeon_dgs`, built with OpenROAD-flow-scripts, to be signed off at 865 MHz and then taken to
 900 MHz by a timing ECO on the routed database.
 
-![routed layout, M2 to M7](runs/routed.png)
+![Routed 865 MHz layout: SRAM and register-file macros, cells by unit, M9 straps, signal pins](runs/routed.png)
+
+The routed 865 MHz block (`make routed-image`, from the fix stage's GDS): the eight 256 x 64 SRAMs along the south
+edge, the five register files in the south-east corner, the standard cells coloured by unit, the M9 supply straps and
+the signal pins on the north and west edges.
 
 ## State
 
@@ -93,12 +97,18 @@ changes. From a clean checkout, without the ECO, it took 2 h 58 min on 12 thread
 39 GB in the fix stage's reroute. The ECO adds about 20 minutes and its sign-off about 30.
 
     make views
+    make views-eco
 
-It writes the hand-off views of the signed-off database into `build/aegaeon_dgs/views`: the abstract LEF, the
-netlist with and without supply pins, the SDC of each mode with the port delays at the layout's clock arrival, a
-Liberty timing model at the slow and the fast corner (each written in a session of its own, without the SDC's
-driving cell), and the GDS and SPEF of the fix stage. `make views-eco` writes the same for the 900 MHz ECO into
-`build/aegaeon_dgs/views_eco`, with the ECO's mission-mode constraints.
+Each writes the hand-off views of one revision, after `make signoff`, whose runs they read: `views` for the
+865 MHz database into `build/aegaeon_dgs/views`, `views-eco` for the 900 MHz ECO into `build/aegaeon_dgs/views_eco`.
+They hold the GDS, the abstract LEF, the netlist with and without supply pins, the SPEF of each corner (the sign-off
+run's extraction, and the flow's), the SDC of each mode with the port delays at the layout's clock arrival (the ECO's
+mission mode from `eco/constraints`), a Liberty model at the slow and the fast corner (each in a session of its own,
+without the SDC's driving cell), and the timing of each mode at SS, TT and FF at the revision's frequency
+(`timing_summary.txt` with setup and hold WNS and TNS beside the sign-off figures, and the worst paths). The LEF and
+Liberty are then read back into a fresh session around a black-box wrapper (`read_back_SLOW.txt`,
+`read_back_FAST.txt`); `make views-bad` shows that read-back failing on spoiled views. doc/integration.rst describes
+both revisions for chip integration.
 
 ## Test command
 
