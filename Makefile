@@ -21,7 +21,9 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # and its share can be held within the plan's 15%.
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-ORFS        = $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own steps must run one at a time, also when make signoff runs
+# its two halves side by side.
+ORFS        = $(PIN) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) \
               NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
               $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
@@ -390,7 +392,7 @@ scan-shift-bad: $(RESULTS)/3_place.odb
 	grep -q "^scan-shift: $$((16 - $$(wc -l < tests/cases/scan_bad/expected.txt))) passed," $(WORK)/scan_bad.txt
 
 OWN_CHECKS     = scan-shift xcheck figures clock-report
-OWN_CHECKS_BAD = scan-shift-bad xcheck-bad figures-bad clock-report-bad eco-list-bad
+OWN_CHECKS_BAD = scan-shift-bad xcheck-bad figures-bad clock-report-bad
 
 # SIGN-OFF
 # The command and every own check run on the signed-off database and on the
@@ -399,7 +401,7 @@ OWN_CHECKS_BAD = scan-shift-bad xcheck-bad figures-bad clock-report-bad eco-list
 SIGNOFF_OUT     = $(WORK)/signoff
 SIGNOFF_ECO_OUT = $(WORK)/signoff_eco
 ECO_CHECK_VARS  = ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SCAN_ODB=$(ECO_RESULTS)/6_final.odb CHECK_TAG=eco_
-OWN_CHECKS_ECO  = scan-shift figures clock-report
+OWN_CHECKS_ECO  = scan-shift figures clock-report eco-list-bad
 
 # The base level's checks run while the ECO round is built, and each level's
 # own checks follow its sign-off run: make -j2 on the two halves.
