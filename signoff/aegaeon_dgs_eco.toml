@@ -20,7 +20,8 @@ reason = "round 1 swaps threshold-voltage flavours of placed cells in place"
 # The ECO's own bound: a round touches at most 5% of the instances (cells
 # added, removed, resized or moved, as the frozen check counts them).
 [[goal]]
-figure = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+figure = "eco_touched_percent"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 5
 
 [[mode]]
