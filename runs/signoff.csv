@@ -21,6 +21,7 @@ aegaeon_dgs_eco,bench_quads_per_kcycle,1000
 aegaeon_dgs_eco,cell_area_um2,14729
 aegaeon_dgs_eco,core_area_um2,39766.2
 aegaeon_dgs_eco,die_area_um2,41536.7
+aegaeon_dgs_eco,eco_touched_percent,0.24079
 aegaeon_dgs_eco,excepted_endpoints,35450
 aegaeon_dgs_eco,exceptions,12
 aegaeon_dgs_eco,hold_slack_ns,0.005187
