@@ -63,12 +63,13 @@ build-dir:
 # they change.
 STAMPS = $(WORK)/stamps
 
+# Each make writes its own temporary file, so that two makes run side by side
+# never mix their writes into one stamp.
 define stage_stamp
 $(STAMPS)/$(1).sha: FORCE | build-dir
 	@mkdir -p $(STAMPS)
-	@sha1sum $(2) > $$@.new
-	@echo '$(3)' >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage inputs changed: $(1)"; fi
+	@new=$$@.$$$$$$$$.new; sha1sum $(2) > $$$$new; echo '$(3)' >> $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stage inputs changed: $(1)"; fi
 endef
 
 $(eval $(call stage_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.mk,$(SYNTH_DONT_USE)))

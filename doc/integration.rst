@@ -6,8 +6,9 @@ freeze and the 900 MHz revision made from it by a timing ECO of threshold-voltag
 pins, power grid, clock tree, placement and routing, so either can be dropped into the same place in the ISP. There
 are two copies in the ISP, one per HDR pipe, each with its own position on the register ring.
 
-Measured figures come from run clean-01 for the 865 MHz revision and run eco-900-01 for the 900 MHz revision
-(runs/README.rst). Each table names its run once, in a column heading or in its title.
+Measured figures come from run release-1.0 (runs/release_1_0.rst), which rebuilt both revisions from a clean
+checkout; its databases and figures equal those of the earlier runs clean-01 (865 MHz) and eco-900-01 (900 MHz).
+Each table names its run once, in a column heading or in its title.
 
 Placement in the ISP
 --------------------
@@ -36,8 +37,8 @@ Database paths below are under ``build/aegaeon_dgs/results/asap7/aegaeon_dgs/``.
      - 865 MHz revision
      - 900 MHz revision
    * - run
-     - clean-01
-     - eco-900-01
+     - release-1.0, 865 MHz
+     - release-1.0, 900 MHz
    * - flow variant
      - ``fix``
      - ``eco900``, made by ``make eco`` from the ``fix`` database
@@ -83,16 +84,21 @@ Both view targets write the same set of files from their revision's final databa
      - final netlist, without and with supply pins
    * - ``aegaeon_dgs.gds``
      - layout of the revision
-   * - ``aegaeon_dgs.spef``
-     - extracted parasitics
+   * - ``aegaeon_dgs_SS.spef``, ``_TT.spef``, ``_FF.spef``, ``aegaeon_dgs_flow.spef``
+     - the sign-off run's extraction at each corner, and the flow's own
    * - ``aegaeon_dgs_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - constraints of each mode as the timer holds them, with the port delays tied to this layout's mean clock
        arrival
    * - ``aegaeon_dgs_slow.lib``, ``aegaeon_dgs_fast.lib``
      - timing model of mission mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``timing_summary.txt``, ``timing/``
+     - setup and hold WNS and TNS of each mode at SS, TT and FF at the revision's frequency, beside the sign-off
+       figures, and the worst paths of each
+   * - ``read_back_SLOW.txt``, ``read_back_FAST.txt``, ``aegaeon_dgs_wrapper.v``
+     - the LEF and each Liberty model read back into a fresh session around a black-box wrapper
 
-There is one SPEF per revision, because the kit has one set of RC rules, which serves the slow, typical and fast
-corners alike. Each Liberty model is written in a session of its own with only its corner loaded, because with both
+The kit has one set of RC rules, which serves the slow, typical and fast corners alike, so the three corner SPEF
+files hold the same values. Each Liberty model is written in a session of its own with only its corner loaded, because with both
 loaded the fast model would get the slow clock-to-output. The SDC's driving cell is left out of the models, since it
 would otherwise be counted into every arc from an input. There is no typical-corner model.
 
@@ -101,15 +107,15 @@ What the ECO changed
 
 Round 1 of the ECO (``eco/vt_swap.tcl``, ``eco/apply_swaps.tcl``) changes only the threshold-voltage flavour of placed
 cells. Every swapped cell keeps its footprint, place, pins and wires. The list of swaps (instance, old cell, new cell)
-is ``eco900/eco_round1_swaps.txt``, copied to ``eco_round1_instances.txt`` in the variant's reports.
+is committed as ``eco/round1_instances.txt``, and ``make eco`` fails when a rebuilt round differs from it.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - clean-01
-     - eco-900-01
+     - release-1.0, 865 MHz
+     - release-1.0, 900 MHz
    * - ``clk_pix`` period in mission mode
      - 1,156 ps (865 MHz)
      - 1,111 ps (900 MHz)
@@ -134,7 +140,7 @@ region close unit (2) and at the top level (14). Buffers and inverters are 99 of
 equivalent to the synthesized netlist and to the frozen RTL (sign-off ``equiv`` and ``rtl``). The equivalence is
 checked with ``scan_en`` and ``test_mode`` at 0.
 
-Because the ECO wrote no wire, the power grid, the routing and the abstract are those of clean-01, and the two LEF
+Because the ECO wrote no wire, the power grid, the routing and the abstract are those of the 865 MHz revision, and the two LEF
 files are identical. The ISP floorplan and its routing to the block do not change between revisions, and only the
 netlist, GDS, SPEF, Liberty and mission-mode SDC are replaced.
 
@@ -174,8 +180,8 @@ macros, 35 ps setup and 8 ps hold uncertainty.
    * - check
      - mode
      - corner
-     - clean-01
-     - eco-900-01
+     - release-1.0, 865 MHz
+     - release-1.0, 900 MHz
    * - setup
      - func
      - SS
@@ -229,8 +235,9 @@ macros, 35 ps setup and 8 ps hold uncertainty.
 
 The worst setup path at SS runs from ``u_region_accum/w_over`` to ``w_halved[32]`` at 865 MHz and from
 ``u_frame_ctrl/cfg_weight_clip[1]`` to ``u_region_close/h_clip_low[1][18]`` at 900 MHz. The worst hold path at FF
-runs from ``scan_in[5]`` to the scan input of a weight queue flop in both. Capture mode is left out of the table,
-because its constraint on ``scan_en`` is being added (Test below).
+runs from ``scan_in[5]`` to the scan input of a weight queue flop in both. In capture mode, which also times
+``scan_en`` (Test below), setup is +2,169.6 ps at SS, +3,188.2 ps at TT and +3,615.3 ps at FF in both revisions, and
+hold equals shift's.
 
 Clocks
 ------
@@ -249,7 +256,7 @@ give it:
 * The own clock report (``make clock-report``) takes the late arrival without derates over every register and macro
   clock pin, and gives the spread at SS and FF. It has no typical corner.
 
-.. list-table:: Clock arrival at the registers in ps, run clean-01
+.. list-table:: Clock arrival at the registers in ps, run release-1.0
    :header-rows: 1
 
    * - clock
@@ -309,11 +316,11 @@ give it:
      - 11.9
      - 6.8
 
-In clean-01 the own report counts 11,928 ``clk_pix`` and 956 ``clk_ring`` registers. The 18 macro clock pins on
+In release-1.0 the own report counts 11,928 ``clk_pix`` and 956 ``clk_ring`` registers. The 18 macro clock pins on
 ``clk_pix`` lie between 272.2 and 336.1 ps at SS and between 169.1 and 213.3 ps at FF, and the earliest (the row label
 buffer) is 35.4 ps ahead of the register mean at SS. The sign-off's single skew figure (``clock_skew_ns``) is 99.3 ps.
 The port registers' spread is the largest distance of a register next to a stream or ring pin from the mean. Because the
-tree is frozen, eco-900-01 gives the same arrival, skew and port spread in sign-off and in its own clock report.
+tree is frozen, the 900 MHz revision gives the same arrival, skew and port spread in sign-off and in its own clock report.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -362,8 +369,8 @@ cell delays, so glitch power is left out.
    :header-rows: 1
 
    * - part
-     - clean-01
-     - eco-900-01
+     - release-1.0, 865 MHz
+     - release-1.0, 900 MHz
    * - total
      - 85.6
      - 87.5
@@ -406,8 +413,8 @@ the block's.
 
    * - rail
      - figure
-     - clean-01
-     - eco-900-01
+     - release-1.0, 865 MHz
+     - release-1.0, 900 MHz
    * - VDD
      - drop
      - 1.29% (9.01 mV)
@@ -456,7 +463,7 @@ The block has full scan over 16 chains, from ``scan_in[N]`` to ``scan_out[N]``. 
 ``clk_pix`` and chain 15 by ``clk_ring``. The tester drives both clocks from the same 10 ns test clock (100 MHz) in
 shift and capture. The longest chain loads in 954 test cycles (9.54 us).
 
-.. list-table:: Scan chains, run clean-01
+.. list-table:: Scan chains, run release-1.0
    :header-rows: 1
 
    * - chain
@@ -497,23 +504,23 @@ The tester drops ``scan_en`` between the last shift edge and the capture edge. I
 ``constraints/capture.sdc`` therefore leaves ``scan_en`` free rather than holding it at 0, with an input delay of 40% of
 the test period (4 ns) and a minimum of 0, against both ``clk_pix`` and ``clk_ring``. Its tree to every scan flop's
 SE pin and every clock gate's test enable must then settle within one test-clock period, and must not reach a flop
-before the preceding shift edge has been taken. This constraint is being added to the sign-off now and has no slack
-figure yet.
+before the preceding shift edge has been taken. Its worst setup slack is +2.17 ns at SS and its worst hold slack
++13.2 ps at FF, at a ring flop. The enable reaches its last SE pin through a chain of 36 buffers, 3.66 ns at SS, so
+the test clock cannot be raised much above 100 MHz, nor the 4 ns budget widened, without rebuilding that tree.
 
 Open items and estimates
 ------------------------
 
 * Review S5 is open (``signoff/pending``, doc/design_review.rst). Creation numbers are not reused, so a frame that
   creates a 3,073rd region falls back with cause 1 however few labels are live.
-* The cell count, 110,110 after synthesis at LABELS = 128 in clean-01, is over the plan's estimate of about 50,000
+* The cell count, 110,110 after synthesis at LABELS = 128, is over the plan's estimate of about 50,000
   (``signoff/pending``).
-* DRC has been judged only in the 87 of the die's 435 windows drawn in each of clean-01 and eco-900-01, with 0 judged
-  markers in both. The other windows are being covered by further draws. Markers in the 17 rules that stock blocks
-  also break are not judged.
+* DRC has been judged in 341 of the die's 435 windows (78.4%) on each revision, with 0 judged markers
+  (runs/drc_draws_01.rst). The windows left are mostly over the macros and along the die's edges. Markers in the
+  17 rules that stock blocks also break are not judged.
+* Some nets of the netlist are named after the checkout's path (Yosys names the product terms of
+  ``rtl/dgs_blend_pixel.v`` by their source line). The names are legal but differ between checkouts.
 * The SRAM and register-file macros have only typical timing views. They are used at every corner with a 10% derate
   instead of the cells' 5% (``constraints/clocks.sdc``), and the block's Liberty models carry the same arcs, so every
   path through a macro is an estimate. Macro power is an estimate (Power above), and so is the IR drop.
-* The sign-off figures of both runs and the capture SDC in both views folders were made with ``scan_en`` held at 0 in
-  capture mode, before the constraint described under Test.
-* clean-01 is a ``make signoff`` from a clean checkout. eco-900-01 was signed off on clean-01's build with the scripts
-  of a later commit. ``make signoff`` from a clean checkout with the ECO included has not been run yet.
+

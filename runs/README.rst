@@ -4,10 +4,12 @@ Runs
 Every run that decided something, newest last. Timing is setup at the slow corner (SS, 0.63 V, 100 C in the
 kit's SS Liberty) with 5% derate and 35 ps uncertainty, against the ``clk_pix`` period given: with ideal clocks and
 placement parasitics up to place-04, from the flow's own report after the tree and global route in the cts-grt runs,
-and from the signoff command on the extracted layout in route-01, fix-01 and clean-01. Hold, overflow and DRC are reached only
-after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in fix-01 (clean-01 lies within 2% of
-them), ``signoff_fix_01.txt`` the verdict lines of that run and ``signoff_clean_01.txt`` those of clean-01. The rows
-``aegaeon_dgs_eco`` are eco-900-01's, and ``signoff_eco_900_01.txt`` holds its verdict lines.
+and from the signoff command on the extracted layout from route-01 on. Hold, overflow and DRC are reached only
+after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote from release-1.0's build, for
+both levels (rows ``aegaeon_dgs`` and ``aegaeon_dgs_eco``). ``signoff_release_1_0.txt`` and
+``signoff_eco_release_1_0.txt`` hold the verdict lines of release-1.0, ``signoff_fix_01.txt`` and
+``signoff_eco_900_01.txt`` those of fix-01 and eco-900-01. ``timing_release_1_0.txt`` is a short excerpt of both
+revisions' timing at the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +182,40 @@ them), ``signoff_fix_01.txt`` the verdict lines of that run and ``signoff_clean_
      - 110,110
      - 39,766 um2 (55.0%)
      - eco_900_01.rst
+   * - levels-01
+     - cbbf4b4 (scripts of cb8edff to e6fc046)
+     - each level under its own limits, ``scan_en`` timed in capture, reset monitors, round list, views; on clean-01's
+       and eco-900-01's databases
+     - +8.9 ps
+     - 0 ps
+     - +5.1 ps
+     - +5.2 ps FF
+     - 0
+     - not run
+     - 110,110
+     - 39,766 um2
+     - levels_01.rst
+   * - drc-draws-01
+     - cbbf4b4
+     - further DRC draws on both final databases
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged deck markers in 341 of 435 windows (78.4%) on each
+     - 110,110
+     - 39,766 um2
+     - drc_draws_01.rst
+   * - release-1.0
+     - cbbf4b4 (scripts of ba2b430, clean checkout, three attempts)
+     - ``make signoff`` of both levels, own checks, ``make views``, ``make views-eco``
+     - +8.9 ps
+     - 0 ps
+     - +5.1 ps
+     - +5.2 ps FF
+     - 0
+     - 0 router markers, 0 judged deck markers
+     - 110,110
+     - 39,766 um2 (55.0%)
+     - release_1_0.rst

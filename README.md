@@ -15,53 +15,68 @@ the signal pins on the north and west edges.
 
 ## State
 
-The block is **signed off at 865 MHz**: `make signoff`, run once from a clean checkout of commit 14f8b31 with an empty
-build folder (run clean-01), rebuilt it from the RTL to GDS and gave `SIGNOFF PASS` (28 checks pass; lock, frozen,
-antenna, rebuilt, levels and faults not applicable), and every own check and its spoiled input passed. The clone had
-no locked limits beside it, so its lock check was not applicable; `signoff lock` in this checkout passes. The table
-gives that run's figures (records in runs/). The RTL is frozen at commit cbbf4b4: later RTL changes need a reason
-from a report, a review or a failing test, named in the commit.
+Release 1.0 is the state of commit b8166a4, on which run release-1.0 was made; the commit after it adds that run's
+records and figures. The block is **signed off at 865 MHz and at 900 MHz**: run release-1.0 cloned the
+repository with an empty build folder and the locked limits beside it, and `make signoff` rebuilt it from the RTL to
+GDS, made the 900 MHz ECO on it, and gave `SIGNOFF PASS aegaeon_dgs: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` and `SIGNOFF PASS aegaeon_dgs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with every own check and its spoiled input
+passing. `make views-eco` then wrote and read back the 900 MHz views. `make views`, run beside it, stopped when the
+two makes spoiled a shared stage stamp (now fixed), so the 865 MHz views come from the same scripts on clean-01's
+identical database. The run
+needed four attempts in the same clone, each fixing the failure of the one before (runs/release_1_0.rst): the flow's
+steps ran side by side under `make -j2`, the ECO's touched-share goal was written as a bare formula, and its figure
+was missing from `runs/signoff.csv`. Later attempts kept the stages whose inputs were unchanged. The
+table gives that run's figures. The RTL is frozen at commit cbbf4b4.
 
-The 900 MHz revision (run eco-900-01) is made by `make eco` on that database: round 1 swaps 264 cells (0.23% of
-the instances) from LVT or RVT to SLVT, touching no wire, and `signoff run signoff/aegaeon_dgs_eco.toml` on it gave
-`SIGNOFF PASS aegaeon_dgs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record` (record: its
-figures were first written then), with the scan shift, design figures and clock report passing on it. The ECO and
-its sign-off ran on clean-01's build in this checkout with the scripts of commit 0486ee0, not by `make signoff` from a
-clean checkout, which now runs both levels and has not been run since. The bench's reset monitors changed in that
-commit (doc/verification.rst); bench, coverage, gate simulation and mutants were run again on the 865 MHz database
-with it and passed.
+The 900 MHz revision is made by `make eco` on the 865 MHz database: round 1 swaps 264 cells (0.24% of the placed
+cells) from LVT or RVT to SLVT, touching no wire, and `make eco` fails if a rebuilt round differs from the committed
+list `eco/round1_instances.txt`. Each level is held to its own locked limits (`clk_pix` 1.156 ns and 1.111 ns in
+`func`), the die area is a locked goal, and the ECO's configuration freezes ports, logic, clock tree, placement,
+pins, outline and every routing and via layer, with a goal of at most 5% of the cells touched. Capture mode now times
+`scan_en` to every scan flop and clock gate at the test clock (runs/levels_01.rst). doc/integration.rst describes
+both revisions for chip integration.
 
-Still open: `make signoff` from a clean checkout with the ECO included, the cell count over the plan's estimate, and
-one row of the design review (`signoff/pending`, `doc/design_review.rst`).
+Still open:
+
+* DRC is judged in 341 of the die's 435 windows (78.4%) on each revision (0 judged markers). The check's draw
+  favours windows with signal wires, so the macro band and the die's edges are seldom drawn; 13 more chosen draws a
+  revision would reach 90% (runs/drc_draws_01.rst).
+* The cell count, 110,110 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
+  size-estimate).
+* Design review S5: creation numbers are not reused, so a frame that creates a 3,073rd region falls back however few
+  labels are live (`signoff/pending`, review-S5; doc/design_review.rst).
+* The `scan_en` tree is a chain of 36 buffers (3.66 ns at SS); it meets the 10 ns test clock with 2.17 ns to spare.
+* Figures that involve the SRAMs rest on the kit's typical-only macro views and are estimates.
+* `make views` of the 865 MHz revision was not completed in release-1.0 (runs/release_1_0.rst).
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | clean-01 | met |
-| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | clean-01 | met |
-| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.23%); SLVT 0.34% | eco-900-01 | met |
-| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner | clean-01 | met |
-| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | clean-01, `make scan-shift` | met |
+| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | release-1.0 | met |
+| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | release-1.0 | met |
+| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.24% of placed cells, goal met); SLVT 0.34%; frozen with every layer held | release-1.0 (ECO) | met |
+| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner; `scan_en` timed in capture, +2.17 ns setup at SS, +13.2 ps hold at FF | release-1.0 | met |
+| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | release-1.0, `make scan-shift` | met |
 | clock gating | three gated branches (pass one, apply, frame) | RTL | done |
-| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | clean-01 | met |
-| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | clean-01 | met |
-| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | clean-01, `make figures` | met |
-| rectangle 2:1, long edge north, 54% starting utilization | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end | clean-01, `make figures` | met |
+| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | release-1.0 | met |
+| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | release-1.0 | met |
+| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | release-1.0, `make figures` | met |
+| rectangle 2:1, long edge north, 54% starting utilization; die at most 41,600 um2 (locked at freeze) | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end; die 41,536.7 um2 | release-1.0, `make figures` | met |
 | stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | met |
-| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | clean-01 | met |
-| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | clean-01 | met |
-| DRC (no class of error beyond a stock block's) | 0 judged markers in 87 of 435 windows | clean-01 | met |
+| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | met |
+| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | met |
+| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 341 of 435 windows (78.4%) over 15 draws on each revision | release-1.0, drc-draws-01 | met where checked; 94 windows not drawn |
 | pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | met |
-| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | clean-01, `make xcheck` | met |
+| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | met |
 | full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | met |
-| coverage 90% of lines and branches | 98.7% and 97.1% | clean-01 | met (in CI) |
+| coverage 90% of lines and branches | 98.7% and 97.1% | release-1.0 | met (in CI) |
 | about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | over the estimate |
 
 The block is one flat partition, so flat timing across a hierarchy does not apply. Power at the workload is 85.6 mW
-at TT, of which 66.3 mW is in the macros' Liberty and the specification's macro estimates. Figures that involve the
+at TT (87.5 mW for the ECO), of which 66.3 mW is in the macros' Liberty and the specification's macro estimates. Figures that involve the
 SRAMs rest on the kit's typical-only macro views and are estimates. The SDC sets no clock-path slew limit, so the
-clock slew is judged by the signoff command's clocks check alone. The DRC deck runs on 87 drawn windows of the die's
-435, so the rest of the die has not been checked against the deck.
+clock slew is judged by the signoff command's clocks check alone. The DRC deck has run on 341 of the die's 435 windows;
+the other 94 have not been checked against it.
 
 ## Layout of the repository
 
@@ -93,8 +108,9 @@ detailed routing, fill, final report, the fix stage and its GDS) and the 900 MHz
 `signoff run` on `signoff/aegaeon_dgs.toml` and on `signoff/aegaeon_dgs_eco.toml`, the own checks with their spoiled
 inputs on the signed-off database, and the scan shift, design figures and clock report on the ECO's. It fails unless
 both verdicts are `SIGNOFF PASS` and every own check passed. Each stage is redone when the content of its inputs
-changes. From a clean checkout, without the ECO, it took 2 h 58 min on 12 threads (`NUM_CORES`), with a peak of
-39 GB in the fix stage's reroute. The ECO adds about 20 minutes and its sign-off about 30.
+changes. Release-1.0 took 1 h 48 min for synthesis to detailed routing's end, 55 min for the fix stage to its GDS
+and 45 min for both sign-off runs side by side with every own check, on 12 threads (`NUM_CORES`), with a peak of
+36 GB in detailed routing; the ECO round (about 20 minutes) runs beside the base's sign-off.
 
     make views
     make views-eco
