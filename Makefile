@@ -258,6 +258,17 @@ views: fix
 views-eco: eco
 	$(call write_views,$(ECO_RESULTS),$(VIEWS_ECO),$(PROJECT)/eco/constraints,$(SIGNOFF_ECO_OUT))
 
+# RELEASE
+# One command from an empty build folder: both levels signed off with every own
+# check, then the hand-off views of both revisions and the spoiled-view check.
+# The steps run one after another, since the makes share the stage stamps.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-eco
+	$(MAKE) --no-print-directory views-bad
+
 # The read-back of spoiled copies of the views (a Liberty pin removed, a LEF
 # pin renamed, the timing arcs of a data pin removed) must fail on each.
 .PHONY: views-bad

@@ -126,6 +126,11 @@ Liberty are then read back into a fresh session around a black-box wrapper (`rea
 `read_back_FAST.txt`); `make views-bad` shows that read-back failing on spoiled views. doc/integration.rst describes
 both revisions for chip integration.
 
+    make release NUM_CORES=12
+
+runs `make signoff`, `make views`, `make views-eco` and `make views-bad` one after another: from an empty build
+folder, this one command rebuilds every result of a release.
+
 ## Test command
 
     make ci
