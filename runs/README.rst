@@ -5,8 +5,8 @@ Every run that decided something, newest last. Timing is setup at the slow corne
 kit's SS Liberty) with 5% derate and 35 ps uncertainty, against the ``clk_pix`` period given: with ideal clocks and
 placement parasitics up to place-04, from the flow's own report after the tree and global route in the cts-grt runs,
 and from the signoff command on the extracted layout from route-01 on. Hold, overflow and DRC are reached only
-after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote from release-1.0's build, for
-both levels (rows ``aegaeon_dgs`` and ``aegaeon_dgs_eco``). ``signoff_release_1_0.txt`` and
+after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both levels (rows ``aegaeon_dgs`` and
+``aegaeon_dgs_eco``), from the databases of clean-01, eco-900-01 and release-1.0, which are the same. ``signoff_release_1_0.txt`` and
 ``signoff_eco_release_1_0.txt`` hold the verdict lines of release-1.0, ``signoff_fix_01.txt`` and
 ``signoff_eco_900_01.txt`` those of fix-01 and eco-900-01. ``timing_release_1_0.txt`` is a short excerpt of both
 revisions' timing at the hand-off.
@@ -208,8 +208,8 @@ revisions' timing at the hand-off.
      - 39,766 um2
      - drc_draws_01.rst
    * - release-1.0
-     - cbbf4b4 (scripts of ba2b430, clean checkout, three attempts)
-     - ``make signoff`` of both levels, own checks, ``make views``, ``make views-eco``
+     - cbbf4b4 (scripts of 7fbf00a, fresh clone, attempt 5 of five)
+     - ``make release``: ``make signoff`` of both levels with the own checks, ``make views``, ``make views-eco``
      - +8.9 ps
      - 0 ps
      - +5.1 ps

@@ -2,7 +2,7 @@ name,figure,value
 aegaeon_dgs,bench_apply_latency_cycles,8
 aegaeon_dgs,bench_cycles,63417
 aegaeon_dgs,bench_quads_per_kcycle,1000
-aegaeon_dgs,cell_area_um2,14727.9
+aegaeon_dgs,cell_area_um2,14729
 aegaeon_dgs,core_area_um2,39766.2
 aegaeon_dgs,die_area_um2,41536.7
 aegaeon_dgs,excepted_endpoints,35450
@@ -10,11 +10,11 @@ aegaeon_dgs,exceptions,12
 aegaeon_dgs,hold_slack_ns,0.005187
 aegaeon_dgs,max_delays_ns,11.156
 aegaeon_dgs,period_ns,1.156
-aegaeon_dgs,power_mw,85.5933
+aegaeon_dgs,power_mw,85.6046
 aegaeon_dgs,setup_slack_ns,0.008864
 aegaeon_dgs,synth_cells,110110
 aegaeon_dgs,timed_endpoints,94319
-aegaeon_dgs,wire_length_um,520520
+aegaeon_dgs,wire_length_um,520627
 aegaeon_dgs_eco,bench_apply_latency_cycles,8
 aegaeon_dgs_eco,bench_cycles,63445
 aegaeon_dgs_eco,bench_quads_per_kcycle,1000

@@ -15,18 +15,15 @@ the signal pins on the north and west edges.
 
 ## State
 
-Release 1.0 is the state of commit b8166a4, on which run release-1.0 was made; the commit after it adds that run's
-records and figures. The block is **signed off at 865 MHz and at 900 MHz**: run release-1.0 cloned the
-repository with an empty build folder and the locked limits beside it, and `make signoff` rebuilt it from the RTL to
-GDS, made the 900 MHz ECO on it, and gave `SIGNOFF PASS aegaeon_dgs: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults` and `SIGNOFF PASS aegaeon_dgs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with every own check and its spoiled input
-passing. `make views-eco` then wrote and read back the 900 MHz views. `make views`, run beside it, stopped when the
-two makes spoiled a shared stage stamp (now fixed), so the 865 MHz views come from the same scripts on clean-01's
-identical database. The run
-needed four attempts in the same clone, each fixing the failure of the one before (runs/release_1_0.rst): the flow's
-steps ran side by side under `make -j2`, the ECO's touched-share goal was written as a bare formula, and its figure
-was missing from `runs/signoff.csv`. Later attempts kept the stages whose inputs were unchanged. The
-table gives that run's figures. The RTL is frozen at commit cbbf4b4.
+Release 1.0 is commit 7fbf00a; the commits after it add its run's records. The block is **signed off at 865 MHz and
+at 900 MHz**. Run release-1.0 (attempt 5) cloned that commit into an empty folder, with the locked limits beside it,
+and ran `make release NUM_CORES=12` in 3 h 6 min. It rebuilt the block from the RTL to GDS, made the 900 MHz ECO on
+it, and gave `SIGNOFF PASS aegaeon_dgs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and
+`SIGNOFF PASS aegaeon_dgs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with every own check
+and its spoiled input passing. It then wrote and read back the hand-off views of both revisions, whose timing equals
+the sign-off runs' at every mode and corner. Its databases equal those of the earlier runs clean-01 and eco-900-01,
+and of attempt 4, whose `make views` had stopped on a stage-stamp race that is now fixed (runs/release_1_0.rst).
+The table gives that run's figures. The RTL is frozen at commit cbbf4b4.
 
 The 900 MHz revision is made by `make eco` on the 865 MHz database: round 1 swaps 264 cells (0.24% of the placed
 cells) from LVT or RVT to SLVT, touching no wire, and `make eco` fails if a rebuilt round differs from the committed
@@ -47,7 +44,8 @@ Still open:
   labels are live (`signoff/pending`, review-S5; doc/design_review.rst).
 * The `scan_en` tree is a chain of 36 buffers (3.66 ns at SS); it meets the 10 ns test clock with 2.17 ns to spare.
 * Figures that involve the SRAMs rest on the kit's typical-only macro views and are estimates.
-* `make views` of the 865 MHz revision was not completed in release-1.0 (runs/release_1_0.rst).
+* Yosys names 192 nets of `rtl/dgs_blend_pixel.v` after the source file's path, so netlists built in different
+  folders differ in those names. The layout is the same.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
