@@ -515,9 +515,9 @@ Open items and estimates
   creates a 3,073rd region falls back with cause 1 however few labels are live.
 * The cell count, 110,110 after synthesis at LABELS = 128, is over the plan's estimate of about 50,000
   (``signoff/pending``).
-* DRC has been judged in 341 of the die's 435 windows (78.4%) on each revision, with 0 judged markers
-  (runs/drc_draws_01.rst). The windows left are mostly over the macros and along the die's edges. Markers in the
-  17 rules that stock blocks also break are not judged.
+* DRC has been judged in 394 of the die's 435 windows (90.6%) on each revision, with 0 judged markers
+  (runs/drc_draws_02.rst). The 41 windows left are mostly over the SRAM band and along the die's edges. Markers in
+  the 16 to 18 rules that stock blocks also break are not judged.
 * Some nets of the netlist are named after the checkout's path (Yosys names the product terms of
   ``rtl/dgs_blend_pixel.v`` by their source line). The names are legal but differ between checkouts.
 * The SRAM and register-file macros have only typical timing views. They are used at every corner with a 10% derate

@@ -207,6 +207,18 @@ revisions' timing at the hand-off.
      - 110,110
      - 39,766 um2
      - drc_draws_01.rst
+   * - drc-draws-02
+     - cbbf4b4
+     - 13 chosen DRC draws on each final database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged deck markers in 394 of 435 windows (90.6%) on each
+     - 110,110
+     - 39,766 um2
+     - drc_draws_02.rst
    * - release-1.0
      - cbbf4b4 (scripts of 7fbf00a, fresh clone, attempt 5 of five)
      - ``make release``: ``make signoff`` of both levels with the own checks, ``make views``, ``make views-eco``

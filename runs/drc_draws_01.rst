@@ -43,4 +43,4 @@ runs. We computed them for seeds 11 to 2010 with the check's own ranking on its 
 computed windows equal those drawn) and chose seeds greedily for new windows: 180, 1142, 1799 and 610 came first
 and were run (12, 10, 10 and 7 new windows). Reaching 90% (392 windows) on each database needs 13 more draws on each,
 in this order: 54, 1732, 97, 1940, 415, 1347, 1444, 1843, 45, 60, 105, 187 and 293 (about 26 draws of 15 minutes on
-4 threads). They were not run in this session, which gave its cores to the release run.
+4 threads). They were run in drc-draws-02, which took each database to 394 windows (90.6%).

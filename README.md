@@ -35,9 +35,9 @@ both revisions for chip integration.
 
 Still open:
 
-* DRC is judged in 341 of the die's 435 windows (78.4%) on each revision (0 judged markers). The check's draw
-  favours windows with signal wires, so the macro band and the die's edges are seldom drawn; 13 more chosen draws a
-  revision would reach 90% (runs/drc_draws_01.rst).
+* DRC is judged in 394 of the die's 435 windows (90.6%) on each revision, with 0 judged markers. The check's draw
+  favours windows with signal wires, and the 41 windows left lie mostly over the SRAM band and along the die's
+  edges (runs/drc_draws_02.rst). The deck has not run on them.
 * The cell count, 110,110 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
   size-estimate).
 * Design review S5: creation numbers are not reused, so a frame that creates a 3,073rd region falls back however few
@@ -62,7 +62,7 @@ Still open:
 | stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | met |
 | signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | met |
 | static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | met |
-| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 341 of 435 windows (78.4%) over 15 draws on each revision | release-1.0, drc-draws-01 | met where checked; 94 windows not drawn |
+| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | met where checked; 41 windows not drawn |
 | pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | met |
 | no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | met |
@@ -73,8 +73,8 @@ Still open:
 The block is one flat partition, so flat timing across a hierarchy does not apply. Power at the workload is 85.6 mW
 at TT (87.5 mW for the ECO), of which 66.3 mW is in the macros' Liberty and the specification's macro estimates. Figures that involve the
 SRAMs rest on the kit's typical-only macro views and are estimates. The SDC sets no clock-path slew limit, so the
-clock slew is judged by the signoff command's clocks check alone. The DRC deck has run on 341 of the die's 435 windows;
-the other 94 have not been checked against it.
+clock slew is judged by the signoff command's clocks check alone. The DRC deck has run on 394 of the die's 435 windows;
+the other 41 have not been checked against it.
 
 ## Layout of the repository
 
@@ -106,9 +106,10 @@ detailed routing, fill, final report, the fix stage and its GDS) and the 900 MHz
 `signoff run` on `signoff/aegaeon_dgs.toml` and on `signoff/aegaeon_dgs_eco.toml`, the own checks with their spoiled
 inputs on the signed-off database, and the scan shift, design figures and clock report on the ECO's. It fails unless
 both verdicts are `SIGNOFF PASS` and every own check passed. Each stage is redone when the content of its inputs
-changes. Release-1.0 took 1 h 48 min for synthesis to detailed routing's end, 55 min for the fix stage to its GDS
-and 45 min for both sign-off runs side by side with every own check, on 12 threads (`NUM_CORES`), with a peak of
-36 GB in detailed routing; the ECO round (about 20 minutes) runs beside the base's sign-off.
+changes. In release-1.0 (attempt 5, on 12 threads with `NUM_CORES`) synthesis to the end of detailed routing took
+1 h 9 min, the final report and the fix stage to its GDS 54 min, and both sign-off runs side by side with every own
+check 47 min. The ECO round (about 14 minutes) runs beside the base's sign-off. The peak was 39 GB, in the fix
+stage's detailed routing.
 
     make views
     make views-eco
@@ -127,7 +128,7 @@ both revisions for chip integration.
     make release NUM_CORES=12
 
 runs `make signoff`, `make views`, `make views-eco` and `make views-bad` one after another: from an empty build
-folder, this one command rebuilds every result of a release.
+folder, this one command rebuilds every result of a release (3 h 6 min in release-1.0).
 
 ## Test command
 
