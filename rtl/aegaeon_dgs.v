@@ -35,7 +35,7 @@ module aegaeon_dgs #(
 
     localparam TAG_W    = 29;
     localparam CFG_W    = 354;
-    localparam STATUS_W = 29;
+    localparam STATUS_W = 49;
 
     // RESETS
     wire rst_pix_n_sync;
@@ -117,9 +117,9 @@ module aegaeon_dgs #(
     wire               closing_start;
     wire               closing_done;
     wire               cause_labels;
-    wire               cause_cnums;
     wire               cause_engine;
-    wire [11:0]        regions;
+    wire [11:0]        numbers;
+    wire [19:0]        regions;
     wire [7:0]         peak_live;
     wire               two_prime;
     wire               two_primed;
@@ -163,8 +163,8 @@ module aegaeon_dgs #(
         .closing_start   (closing_start),
         .closing_done    (closing_done),
         .cause_labels    (cause_labels),
-        .cause_cnums     (cause_cnums),
         .cause_engine    (cause_engine),
+        .numbers         (numbers),
         .regions         (regions),
         .peak_live       (peak_live),
         .two_prime       (two_prime),
@@ -233,7 +233,6 @@ module aegaeon_dgs #(
     wire         l_flag;
     wire [7:0]   l_label;
     wire         l_new;
-    wire [11:0]  l_cnum;
     wire [2:0]   l_clip;
     wire [2:0]   l_dark;
     wire [10:0]  l_x;
@@ -243,6 +242,8 @@ module aegaeon_dgs #(
     wire         mg_valid;
     wire [7:0]   mg_loser;
     wire [7:0]   mg_survivor;
+    wire         rq_valid;
+    wire         rq_taken;
     wire         cl_valid;
     wire [7:0]   cl_label;
     wire         cl_ready;
@@ -266,7 +267,6 @@ module aegaeon_dgs #(
         .l_flag       (l_flag),
         .l_label      (l_label),
         .l_new        (l_new),
-        .l_cnum       (l_cnum),
         .l_clip       (l_clip),
         .l_dark       (l_dark),
         .l_x          (l_x),
@@ -276,6 +276,7 @@ module aegaeon_dgs #(
         .mg_valid     (mg_valid),
         .mg_loser     (mg_loser),
         .mg_survivor  (mg_survivor),
+        .rq_valid     (rq_valid),
         .cl_valid     (cl_valid),
         .cl_label     (cl_label),
         .cl_ready     (cl_ready),
@@ -283,7 +284,6 @@ module aegaeon_dgs #(
         .rm_late      (rm_late),
         .fe_valid     (fe_valid),
         .cause_labels (cause_labels),
-        .cause_cnums  (cause_cnums),
         .regions      (regions),
         .peak_live    (peak_live)
     );
@@ -320,9 +320,12 @@ module aegaeon_dgs #(
         .idle        (accum_idle)
     );
 
-    wire         eq_req;
-    wire [7:0]   eq_label;
-    wire [11:0]  eq_cnum;
+    wire         an_valid;
+    wire [11:0]  an_cnum;
+    wire [5:0]   an_tx;
+    wire         an_parity;
+    wire         an_space;
+    wire         tiles_done;
     wire         ct_req;
     wire [11:0]  ct_cnum;
     wire [1:0]   ct_src;
@@ -334,6 +337,11 @@ module aegaeon_dgs #(
         .mg_valid        (mg_valid),
         .mg_loser        (mg_loser),
         .mg_survivor     (mg_survivor),
+        .rq_valid        (rq_valid),
+        .rq_label        (l_label),
+        .rq_tx           (l_x[10:5]),
+        .rq_parity       (l_y[5]),
+        .rq_taken        (rq_taken),
         .cl_valid        (cl_valid),
         .cl_label        (cl_label),
         .cl_ready        (cl_ready),
@@ -343,7 +351,6 @@ module aegaeon_dgs #(
         .l_valid         (l_valid),
         .l_new           (l_new),
         .l_label         (l_label),
-        .l_cnum          (l_cnum),
         .cfg_clip_weight (cfg_weight_clip),
         .cfg_dark_weight (cfg_weight_dark),
         .op_valid        (op_valid),
@@ -354,15 +361,19 @@ module aegaeon_dgs #(
         .res_valid       (res_valid),
         .res_fields      (res_fields),
         .accum_idle      (accum_idle),
-        .eq_req          (eq_req),
-        .eq_label        (eq_label),
-        .eq_cnum         (eq_cnum),
+        .an_valid        (an_valid),
+        .an_cnum         (an_cnum),
+        .an_tx           (an_tx),
+        .an_parity       (an_parity),
+        .an_space        (an_space),
         .ct_req          (ct_req),
         .ct_cnum         (ct_cnum),
         .ct_src          (ct_src),
         .closing_start   (closing_start),
+        .tiles_done      (tiles_done),
         .closing_done    (closing_done),
-        .cause_engine    (cause_engine)
+        .cause_engine    (cause_engine),
+        .created         (numbers)
     );
 
     // TILE MAP AND APPLY
@@ -376,18 +387,22 @@ module aegaeon_dgs #(
     dgs_tile_map u_tile_map (
         .clk        (gclk_frame),
         .rst        (rst_frame),
+        .frame_start(frame_start),
         .cfg_height (cfg_height),
         .l_valid    (l_valid),
         .l_flag     (l_flag),
         .l_label    (l_label),
-        .l_new      (l_new),
-        .l_cnum     (l_cnum),
         .l_x        (l_x),
         .l_y        (l_y),
         .l_row_end  (l_row_end),
-        .eq_req     (eq_req),
-        .eq_label   (eq_label),
-        .eq_cnum    (eq_cnum),
+        .rq_taken   (rq_taken),
+        .rq_parity  (l_y[5]),
+        .an_valid   (an_valid),
+        .an_cnum    (an_cnum),
+        .an_tx      (an_tx),
+        .an_parity  (an_parity),
+        .an_space   (an_space),
+        .tiles_done (tiles_done),
         .tq_valid   (tq_valid),
         .tq_tx      (tq_tx),
         .tq_ty      (tq_ty),

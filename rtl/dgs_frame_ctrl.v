@@ -2,7 +2,7 @@
 module dgs_frame_ctrl #(
     parameter TAG_W        = 29,
     parameter CFG_W        = 354,
-    parameter STATUS_W     = 29,
+    parameter STATUS_W     = 49,
     parameter FLUSH_CYCLES = 64
 ) (
     input  wire                clk,
@@ -38,9 +38,9 @@ module dgs_frame_ctrl #(
     output reg                 closing_start,
     input  wire                closing_done,
     input  wire                cause_labels,
-    input  wire                cause_cnums,
     input  wire                cause_engine,
-    input  wire [11:0]         regions,
+    input  wire [11:0]         numbers,
+    input  wire [19:0]         regions,
     input  wire [7:0]          peak_live,
 
     output reg                 two_prime,
@@ -107,7 +107,7 @@ module dgs_frame_ctrl #(
     reg          sideband_error;
     reg          pass_one_ran;
 
-    wire [2:0]   unit_causes = {cause_engine, cause_cnums, cause_labels} & {3{pass_one_ran}};
+    wire [2:0]   unit_causes = {cause_engine, 1'b0, cause_labels} & {3{pass_one_ran}};
     wire         falls_back  = |unit_causes | row_length_error | no_config | no_pass_one;
     wire         copy_ok     = copy_valid & copy_set[CFG_W-1];
 
@@ -369,8 +369,8 @@ module dgs_frame_ctrl #(
         end else begin
             status_send <= send;
             if (send)
-                status_hold <= {pass_one_ran ? peak_live : 8'd0, pass_one_ran ? regions : 12'd0,
-                                sideband_error, |causes, causes};
+                status_hold <= {pass_one_ran ? regions : 20'd0, pass_one_ran ? peak_live : 8'd0,
+                                pass_one_ran ? numbers : 12'd0, sideband_error, |causes, causes};
         end
     end
 

@@ -17,7 +17,6 @@ module dgs_labeler #(
     output reg              l_flag,
     output reg  [7:0]       l_label,
     output reg              l_new,
-    output reg  [11:0]      l_cnum,
     output reg  [2:0]       l_clip,
     output reg  [2:0]       l_dark,
     output reg  [10:0]      l_x,
@@ -29,6 +28,8 @@ module dgs_labeler #(
     output reg  [7:0]       mg_loser,
     output reg  [7:0]       mg_survivor,
 
+    output reg              rq_valid,                // number request for l_label, tile l_x >> 5
+
     output reg              cl_valid,
     output reg  [7:0]       cl_label,
     input  wire             cl_ready,
@@ -38,13 +39,11 @@ module dgs_labeler #(
     output reg              fe_valid,
 
     output reg              cause_labels,
-    output reg              cause_cnums,
-    output wire [11:0]      regions,
+    output reg  [19:0]      regions,
     output reg  [7:0]       peak_live
 );
 
-    localparam LIVE_MAX   = LABELS - 3;
-    localparam CNUM_COUNT = 3072;
+    localparam LIVE_MAX = LABELS - 3;
 
     wire clear = rst | frame_start;
 
@@ -192,6 +191,7 @@ module dgs_labeler #(
     reg         s0_first;
     reg  [7:0]  s0_raw_up;
     reg  [7:0]  s0_raw_up_right;
+    reg         s0_tile_row_start;
 
     always @(posedge clk) begin
         if (clear)
@@ -206,6 +206,7 @@ module dgs_labeler #(
         s0_row_end      <= k_row_end;
         s0_last         <= k_last;
         s0_first        <= k_first;
+        s0_tile_row_start <= k_first & (k_y[4:0] == 5'd0);
         s0_raw_up       <= k_raw_up;
         s0_raw_up_right <= k_raw_up_right;
     end
@@ -245,7 +246,8 @@ module dgs_labeler #(
     reg  [8:0]  live;
     reg  [8:0]  free_count;                  // labels freed at the next row end
     reg  [8:0]  merge_count;                 // merges in the current row
-    reg  [11:0] cnum;
+    reg  [63:0] found;                       // tile columns of this tile row with a labeled quad
+    reg         s1_found;                    // found bit of the loop quad's tile
 
     // Only the merge decided in the previous cycle can still be missing from the window
     wire [7:0] c_up_left  = (mg_valid && (w_up_left == mg_loser)) ? mg_survivor : w_up_left;
@@ -261,12 +263,12 @@ module dgs_labeler #(
     // Labels freed at the row end of the quad at the output are already free for the loop quad
     wire [8:0] live_now   = (l_valid && l_row_end) ? (live - free_count) : live;
     wire       live_ok    = (live_now < LIVE_MAX) && next0_valid;
-    wire       cnum_ok    = (cnum < CNUM_COUNT);
-    wire       alloc_ok   = live_ok && cnum_ok && !cause_labels && !cause_cnums;
+    wire       alloc_ok   = live_ok && !cause_labels;
 
     wire       new_taken  = quad & want_new & alloc_ok;
     wire       refused    = quad & want_new & ~alloc_ok;
     wire       merge      = quad & ~f_up & f_up_right & side_any & (side_root != c_up_right);
+    wire       request    = quad & ~refused & ~s1_found;
 
     reg  [7:0] label;
     always @* begin
@@ -324,6 +326,25 @@ module dgs_labeler #(
         end
     end
 
+    // TILE FOUND BITS
+    // The loop quad's found bit is read from s0's tile column a cycle early and corrected for a
+    // request of the quad now in the loop, so the lookup stays out of the label loop.
+
+    wire [5:0] s0_tile = s0_x[10:5];
+    wire [5:0] s1_tile = s1_x[10:5];
+
+    integer column;
+    always @(posedge clk) begin
+        for (column = 0; column < 64; column = column + 1)
+            if (clear || (s0_valid && s0_tile_row_start))
+                found[column] <= 1'b0;
+            else if (request && (s1_tile == column[5:0]))
+                found[column] <= 1'b1;
+
+        if (s0_valid)
+            s1_found <= !s0_tile_row_start && (found[s0_tile] || (request && (s1_tile == s0_tile)));
+    end
+
     // OUTPUT STAGE
 
     always @(posedge clk) begin
@@ -331,14 +352,15 @@ module dgs_labeler #(
             l_valid  <= 1'b0;
             l_new    <= 1'b0;
             mg_valid <= 1'b0;
+            rq_valid <= 1'b0;
         end else begin
             l_valid  <= s1_valid;
             l_new    <= new_taken;
             mg_valid <= merge;
+            rq_valid <= request;
         end
         l_flag      <= s1_flag;
         l_label     <= label;
-        l_cnum      <= cnum;
         l_clip      <= s1_clip;
         l_dark      <= s1_dark;
         l_x         <= s1_x;
@@ -375,9 +397,8 @@ module dgs_labeler #(
             next0_valid  <= 1'b1;
             next1_valid  <= 1'b1;
             live         <= 9'd0;
-            cnum         <= 12'd0;
+            regions      <= 20'd0;
             cause_labels <= 1'b0;
-            cause_cnums  <= 1'b0;
             peak_live    <= 8'd0;
         end else begin
             next0       <= fill0 ? free_pick : keep0;
@@ -389,15 +410,11 @@ module dgs_labeler #(
             if (live[7:0] > peak_live && !live[8])
                 peak_live <= live[7:0];
             if (new_taken)
-                cnum <= cnum + 12'd1;
-            if (refused && !cause_labels && !cause_cnums) begin
-                cause_labels <= !live_ok;
-                cause_cnums  <= !cnum_ok;
-            end
+                regions <= regions + 20'd1;
+            if (refused)
+                cause_labels <= 1'b1;
         end
     end
-
-    assign regions = cnum;
 
     // PER-LABEL STATE
 
@@ -414,9 +431,10 @@ module dgs_labeler #(
         .index (close_pick)
     );
 
-    // A close never shares a cycle with a merge, a row marker or the row end update
-    wire merge_possible = quad & ~f_up & f_up_right & side_any;
-    wire emit_close     = close_any & cl_ready & ~merge_possible & ~(l_valid & l_row_end);
+    // A close never shares a cycle with a merge, a number request, a row marker or the row end update
+    wire merge_possible   = quad & ~f_up & f_up_right & side_any;
+    wire request_possible = quad & ~s1_found;
+    wire emit_close       = close_any & cl_ready & ~merge_possible & ~request_possible & ~(l_valid & l_row_end);
 
     assign root_all[7:0] = 8'd0;
 

@@ -1,4 +1,4 @@
-// Merge and close engine: operation queue, equivalence table, scores, creation table and link sweep.
+// Merge, number and close engine: operation queue, equivalence table, scores, creation table and link sweep.
 module dgs_region_close (
     input  wire         clk,
     input  wire         rst,
@@ -7,6 +7,11 @@ module dgs_region_close (
     input  wire         mg_valid,
     input  wire [7:0]   mg_loser,
     input  wire [7:0]   mg_survivor,
+    input  wire         rq_valid,
+    input  wire [7:0]   rq_label,
+    input  wire [5:0]   rq_tx,
+    input  wire         rq_parity,
+    output wire         rq_taken,
     input  wire         cl_valid,
     input  wire [7:0]   cl_label,
     output reg          cl_ready,
@@ -17,7 +22,6 @@ module dgs_region_close (
     input  wire         l_valid,
     input  wire         l_new,
     input  wire [7:0]   l_label,
-    input  wire [11:0]  l_cnum,
 
     input  wire [7:0]   cfg_clip_weight,
     input  wire [7:0]   cfg_dark_weight,
@@ -31,29 +35,43 @@ module dgs_region_close (
     input  wire [118:0] res_fields,
     input  wire         accum_idle,
 
-    input  wire         eq_req,
-    input  wire [7:0]   eq_label,
-    output reg  [11:0]  eq_cnum,
+    output reg          an_valid,
+    output reg  [11:0]  an_cnum,
+    output reg  [5:0]   an_tx,
+    output reg          an_parity,
+    input  wire         an_space,
 
     input  wire         ct_req,
     input  wire [11:0]  ct_cnum,
     output reg  [1:0]   ct_src,
 
     input  wire         closing_start,
+    input  wire         tiles_done,
     output reg          closing_done,
-    output reg          cause_engine
+    output reg          cause_engine,
+    output reg  [11:0]  created
 );
 
     wire clear = rst | frame_start;
 
-    // OPERATION QUEUE
-    // Entries are {close, a, b, row tag}. Merges are pushed as they come and closes only while
-    // cl_ready is high, which keeps eight entries free for the merges that cannot wait.
+    localparam [1:0] K_MERGE   = 2'd0;
+    localparam [1:0] K_REQUEST = 2'd1;
+    localparam [1:0] K_CLOSE   = 2'd2;
 
-    reg  [17:0] queue [0:31];
+    // Closes enter while fewer than CLOSE_LIMIT entries are in use. The other 16 are kept for
+    // merges and number requests, which are never held back.
+    localparam [5:0] CLOSE_LIMIT = 6'd16;
+
+    // OPERATION QUEUE
+    // Entries are {kind, a, b, row tag}: a merge {loser, survivor}, a number request {label, tile
+    // column and tile row parity}, a close {label}. A merge and the request of the same quad enter
+    // together, the merge first.
+
+    reg  [18:0] queue [0:31];
     reg  [5:0]  q_write;
     reg  [5:0]  q_accum;                     // next entry for the accumulators
     reg  [5:0]  q_table;                     // next entry for the equivalence table
+    reg  [5:0]  q_decided;                   // next entry to leave the equivalence table pipeline
     reg  [5:0]  q_retire;
     reg         row_parity;
     reg  [5:0]  row_work0;                   // unretired entries tagged with each parity
@@ -61,20 +79,28 @@ module dgs_region_close (
     reg         frame_end_seen;
     reg         closing_seen;
 
-    wire [5:0]  q_used     = q_write - q_retire;
-    wire        q_full     = (q_used == 6'd32);
-    wire        push_merge = mg_valid & ~q_full;
-    wire        push_close = cl_valid & ~mg_valid & ~q_full;
-    wire        push       = push_merge | push_close;
-    wire        push_tag   = push_merge ? row_parity : ~row_parity;
+    wire [5:0]  q_used       = q_write - q_retire;
+    wire        q_full       = (q_used == 6'd32);
+    wire        push_merge   = mg_valid & ~q_full;
+    wire        push_request = rq_valid & (q_used < (push_merge ? 6'd31 : 6'd32));
+    wire        push_close   = cl_valid & ~mg_valid & ~rq_valid & ~q_full;
+    wire [5:0]  q_second     = q_write + {5'd0, push_merge};
+    wire [1:0]  push_now     = {1'b0, push_merge | push_close} + {1'b0, push_request};
+    wire [1:0]  push_zero    = push_close ? {1'b0, row_parity} : (row_parity ? 2'd0 : push_now);
+    wire [1:0]  push_one     = push_close ? {1'b0, ~row_parity} : (row_parity ? push_now : 2'd0);
 
     wire        retire     = (q_retire != q_accum) && (q_retire != q_table);
     wire        retire_tag = queue[q_retire[4:0]][0];
 
+    assign rq_taken = push_request;
+
     always @(posedge clk) begin
-        if (push)
-            queue[q_write[4:0]] <= push_merge ? {1'b0, mg_loser, mg_survivor, push_tag} :
-                                                {1'b1, cl_label, 8'd0, push_tag};
+        if (push_merge)
+            queue[q_write[4:0]] <= {K_MERGE, mg_loser, mg_survivor, row_parity};
+        if (push_close)
+            queue[q_write[4:0]] <= {K_CLOSE, cl_label, 8'd0, ~row_parity};
+        if (push_request)
+            queue[q_second[4:0]] <= {K_REQUEST, rq_label, 1'b0, rq_tx, rq_parity, row_parity};
     end
 
     always @(posedge clk) begin
@@ -88,30 +114,39 @@ module dgs_region_close (
             closing_seen   <= 1'b0;
             cl_ready       <= 1'b1;
         end else begin
-            if (push)
-                q_write <= q_write + 6'd1;
+            q_write <= q_write + {4'd0, push_now};
             if (retire)
                 q_retire <= q_retire + 6'd1;
-            row_work0 <= row_work0 + {5'd0, push & ~push_tag} - {5'd0, retire & ~retire_tag};
-            row_work1 <= row_work1 + {5'd0, push & push_tag} - {5'd0, retire & retire_tag};
+            row_work0 <= row_work0 + {4'd0, push_zero} - {5'd0, retire & ~retire_tag};
+            row_work1 <= row_work1 + {4'd0, push_one} - {5'd0, retire & retire_tag};
             if (rm_valid)
                 row_parity <= ~row_parity;
             if (fe_valid)
                 frame_end_seen <= 1'b1;
             if (closing_start)
                 closing_seen <= 1'b1;
-            cl_ready <= (q_used < 6'd24);
+            cl_ready <= (q_used < CLOSE_LIMIT);
         end
     end
 
     // ACCUMULATOR FEED
+    // Merges go to the accumulators as they come. Requests pass by, and a close waits for its
+    // equivalence table read, which tells whether the region has a number to be scored for.
 
     reg  [4:0]  close_credit;                // close results that may be in flight
-    wire [17:0] accum_entry = queue[q_accum[4:0]];
-    wire        accum_any   = (q_accum != q_write);
+    reg  [31:0] numbered;                    // close entries whose region has a number
+    wire [18:0] accum_entry   = queue[q_accum[4:0]];
+    wire        accum_any     = (q_accum != q_write);
+    wire [5:0]  accum_depth   = q_accum - q_retire;
+    wire [5:0]  decided_depth = q_decided - q_retire;
+    wire        accum_decided = (decided_depth > accum_depth);
+    wire        accum_close   = (accum_entry[18:17] == K_CLOSE);
+    wire        accum_merge   = (accum_entry[18:17] == K_MERGE);
+    wire        accum_scored  = accum_close & accum_decided & numbered[q_accum[4:0]];
+    wire        accum_pass    = accum_any & ~accum_merge & (~accum_close | (accum_decided & ~numbered[q_accum[4:0]]));
 
-    assign op_valid = accum_any & (~accum_entry[17] | (close_credit != 5'd0));
-    assign op_close = accum_entry[17];
+    assign op_valid = accum_any & (accum_merge | (accum_scored & (close_credit != 5'd0)));
+    assign op_close = accum_close;
     assign op_a     = accum_entry[16:9];
     assign op_b     = accum_entry[8:1];
 
@@ -122,7 +157,7 @@ module dgs_region_close (
             q_accum      <= 6'd0;
             close_credit <= 5'd16;
         end else begin
-            if (op_valid && op_ready)
+            if ((op_valid && op_ready) || accum_pass)
                 q_accum <= q_accum + 6'd1;
             close_credit <= close_credit - {4'd0, op_valid & op_ready & op_close} + {4'd0, src_pop};
         end
@@ -215,32 +250,35 @@ module dgs_region_close (
     end
 
     // EQUIVALENCE TABLE
-    // Lookups from the tile builder own the read port. The engine reads the loser and the
-    // survivor of a merge, or the closing root, and gives the survivor the older number.
+    // Each label's entry holds its region's number in bits 11:0 and a number-valid bit in bit 12.
+    // The engine reads the loser and then the survivor of a merge, or the label of a request or
+    // a close, and writes a number taken by a survivor or given to a request.
 
-    reg  [19:0] new_mem [0:1];               // creation writes waiting for the write port
-    reg  [1:0]  new_write;
-    reg  [1:0]  new_read;
+    reg  [7:0]  new_mem [0:3];               // new labels whose entry is still to be cleared
+    reg  [2:0]  new_write;
+    reg  [2:0]  new_read;
     wire        new_any = (new_write != new_read);
 
     reg         t_phase;                     // survivor read of a merge is next
     reg         r1_valid;
-    reg  [1:0]  r1_kind;                     // 0 merge loser, 1 merge survivor, 2 close
+    reg  [1:0]  r1_kind;                     // 0 merge loser, 1 merge survivor, 2 close, 3 request
     reg  [7:0]  r1_label;
-    reg         r1_lookup;
-    reg  [1:0]  r1_lookup_lane;
+    reg  [6:0]  r1_tile;
+    reg  [4:0]  r1_slot;
     reg         r2_valid;
     reg  [1:0]  r2_kind;
     reg  [7:0]  r2_label;
-    reg  [11:0] r2_cnum;
+    reg  [12:0] r2_entry;
+    reg  [6:0]  r2_tile;
+    reg  [4:0]  r2_slot;
     reg  [7:0]  loser_label;
-    reg  [11:0] loser_cnum;
+    reg  [12:0] loser_entry;
     reg  [7:0]  hist_label [0:3];            // last four table writes
-    reg  [11:0] hist_cnum [0:3];
+    reg  [12:0] hist_entry [0:3];
     reg  [3:0]  hist_valid;
     reg         wq_valid;                    // table write register
     reg  [7:0]  wq_label;
-    reg  [11:0] wq_cnum;
+    reg  [12:0] wq_entry;
 
     reg  [24:0] cmd_mem [0:15];              // {close, target, link}
     reg  [4:0]  cmd_write;
@@ -248,136 +286,159 @@ module dgs_region_close (
     wire [4:0]  cmd_count = cmd_write - cmd_read;
     wire        cmd_any   = (cmd_write != cmd_read);
 
-    wire [17:0] table_entry = queue[q_table[4:0]];
+    // No entry is read while a new label's clear waits for the write port. A request or merge that
+    // names the new label is then read only after the clear is committed, which the history below
+    // covers, and the engine writes pause long enough for the clear to be committed.
+    wire [18:0] table_entry = queue[q_table[4:0]];
     wire        table_any   = (q_table != q_write);
-    wire        table_read  = table_any & ~eq_req & (cmd_count < 5'd14);
-    wire [7:0]  table_label = (table_entry[17] | ~t_phase) ? table_entry[16:9] : table_entry[8:1];
-    wire        table_step  = table_entry[17] | t_phase;
+    wire        table_merge = (table_entry[18:17] == K_MERGE);
+    wire        table_read  = table_any & ~new_any & an_space & (cmd_count < 5'd14);
+    wire [7:0]  table_label = (table_merge & t_phase) ? table_entry[8:1] : table_entry[16:9];
+    wire        table_step  = ~table_merge | t_phase;
 
     wire [63:0] eqt_rdata;
-    wire        eqt_ren   = eq_req | table_read;
-    wire [7:0]  eqt_raddr = eq_req ? eq_label : table_label;
 
     // A write reaches the table one cycle after it is committed. Values read before a recent
     // commit are corrected from the history of the last four.
-    function [11:0] latest;
+    function [12:0] latest;
         input [7:0]  label;
-        input [11:0] cnum;
+        input [12:0] entry;
         input [31:0] labels;
-        input [47:0] cnums;
+        input [51:0] entries;
         input [3:0]  valids;
         integer      j;
         begin
-            latest = cnum;
+            latest = entry;
             for (j = 3; j >= 0; j = j - 1)
                 if (valids[j] && (labels[j*8 +: 8] == label))
-                    latest = cnums[j*12 +: 12];
+                    latest = entries[j*13 +: 13];
         end
     endfunction
 
-    wire [31:0] hist_labels = {hist_label[3], hist_label[2], hist_label[1], hist_label[0]};
-    wire [47:0] hist_cnums  = {hist_cnum[3], hist_cnum[2], hist_cnum[1], hist_cnum[0]};
-    wire [11:0] read_now    = latest(r2_label, r2_cnum, hist_labels, hist_cnums, hist_valid);
-    wire [11:0] cnum_now    = read_now;
-    wire [11:0] loser_now   = latest(loser_label, loser_cnum, hist_labels, hist_cnums, hist_valid);
-    wire        merge_done = r2_valid & (r2_kind == 2'd1);
-    wire        close_done = r2_valid & (r2_kind == 2'd2);
-    wire        loser_older = (loser_now < cnum_now);
-    wire        eng_write  = merge_done & loser_older;
+    wire [31:0] hist_labels  = {hist_label[3], hist_label[2], hist_label[1], hist_label[0]};
+    wire [51:0] hist_entries = {hist_entry[3], hist_entry[2], hist_entry[1], hist_entry[0]};
+    wire [12:0] read_now     = latest(r2_label, r2_entry, hist_labels, hist_entries, hist_valid);
+    wire [12:0] loser_now    = latest(loser_label, loser_entry, hist_labels, hist_entries, hist_valid);
+
+    wire        merge_done   = r2_valid & (r2_kind == 2'd1);
+    wire        close_done   = r2_valid & (r2_kind == 2'd2);
+    wire        request_done = r2_valid & (r2_kind == 2'd3);
+    wire        entry_done   = merge_done | close_done | request_done;
+
+    // The survivor takes the loser's number when it has none or a larger one
+    wire        loser_older  = loser_now[12] & (~read_now[12] | (loser_now[11:0] < read_now[11:0]));
+    wire        both_numbered = loser_now[12] & read_now[12];
+    wire        allocate     = request_done & ~read_now[12];
+    wire        eng_write    = (merge_done & loser_older) | allocate;
+    wire [12:0] eng_entry    = allocate ? {1'b1, created} : loser_now;
     wire        new_write_go = new_any & ~eng_write;
-    wire [19:0] new_head   = new_mem[new_read[0]];
 
     wire        eqt_commit = eng_write | new_write_go;
-    wire [7:0]  eqt_wlabel = eng_write ? r2_label : new_head[19:12];
-    wire [11:0] eqt_wcnum  = eng_write ? loser_now : new_head[11:0];
+    wire [7:0]  eqt_wlabel = eng_write ? r2_label : new_mem[new_read[1:0]];
+    wire [12:0] eqt_wentry = eng_write ? eng_entry : 13'd0;
     wire [63:0] eqt_wmask  = {48'd0, 16'hFFFF} << {wq_label[1:0], 4'd0};
 
     dgs_rf_64x64 eqt (
         .clk   (clk),
-        .ren   (eqt_ren),
-        .raddr (eqt_raddr[7:2]),
+        .ren   (table_read),
+        .raddr (table_label[7:2]),
         .rdata (eqt_rdata),
         .wen   (wq_valid),
         .waddr (wq_label[7:2]),
-        .wdata ({4{4'd0, wq_cnum}}),
+        .wdata ({4{3'd0, wq_entry}}),
         .wmask (eqt_wmask)
     );
 
     wire [15:0] eqt_lane_r1 = eqt_rdata[{r1_label[1:0], 4'd0} +: 16];
-    wire [15:0] eqt_lane_eq = eqt_rdata[{r1_lookup_lane, 4'd0} +: 16];
 
     always @(posedge clk) begin
         if (l_valid && l_new)
-            new_mem[new_write[0]] <= {l_label, l_cnum};
+            new_mem[new_write[1:0]] <= l_label;
         if (clear) begin
-            new_write <= 2'd0;
-            new_read  <= 2'd0;
+            new_write <= 3'd0;
+            new_read  <= 3'd0;
         end else begin
             if (l_valid && l_new)
-                new_write <= new_write + 2'd1;
+                new_write <= new_write + 3'd1;
             if (new_write_go)
-                new_read <= new_read + 2'd1;
+                new_read <= new_read + 3'd1;
         end
     end
 
     always @(posedge clk) begin
         if (clear) begin
             q_table    <= 6'd0;
+            q_decided  <= 6'd0;
             t_phase    <= 1'b0;
             r1_valid   <= 1'b0;
-            r1_lookup  <= 1'b0;
             r2_valid   <= 1'b0;
             hist_valid <= 4'd0;
             wq_valid   <= 1'b0;
+            an_valid   <= 1'b0;
         end else begin
             if (table_read) begin
                 t_phase <= ~table_step;
                 if (table_step)
                     q_table <= q_table + 6'd1;
             end
-            r1_valid  <= table_read;
-            r1_lookup <= eq_req;
-            r2_valid  <= r1_valid;
+            if (entry_done)
+                q_decided <= q_decided + 6'd1;
+            r1_valid <= table_read;
+            r2_valid <= r1_valid;
             wq_valid <= eqt_commit;
             if (eqt_commit)
                 hist_valid <= {hist_valid[2:0], 1'b1};
+            an_valid <= request_done;
         end
-        r1_kind        <= table_entry[17] ? 2'd2 : {1'b0, t_phase};
-        r1_label       <= table_label;
-        r1_lookup_lane <= eq_label[1:0];
-        r2_kind        <= r1_kind;
-        r2_label       <= r1_label;
-        r2_cnum        <= eqt_lane_r1[11:0];
-        if (r1_lookup)
-            eq_cnum <= eqt_lane_eq[11:0];
+        r1_kind  <= (table_entry[18:17] == K_CLOSE) ? 2'd2 : ((table_entry[18:17] == K_REQUEST) ? 2'd3 : {1'b0, t_phase});
+        r1_label <= table_label;
+        r1_tile  <= table_entry[7:1];
+        r1_slot  <= q_table[4:0];
+        r2_kind  <= r1_kind;
+        r2_label <= r1_label;
+        r2_entry <= eqt_lane_r1[12:0];
+        r2_tile  <= r1_tile;
+        r2_slot  <= r1_slot;
         if (r2_valid && (r2_kind == 2'd0)) begin
             loser_label <= r2_label;
-            loser_cnum  <= read_now;
+            loser_entry <= read_now;
         end
         wq_label <= eqt_wlabel;
-        wq_cnum  <= eqt_wcnum;
+        wq_entry <= eqt_wentry;
         if (eqt_commit) begin
             hist_label[0] <= eqt_wlabel;
-            hist_cnum[0]  <= eqt_wcnum;
+            hist_entry[0] <= eqt_wentry;
             hist_label[1] <= hist_label[0];
-            hist_cnum[1]  <= hist_cnum[0];
+            hist_entry[1] <= hist_entry[0];
             hist_label[2] <= hist_label[1];
-            hist_cnum[2]  <= hist_cnum[1];
+            hist_entry[2] <= hist_entry[1];
             hist_label[3] <= hist_label[2];
-            hist_cnum[3]  <= hist_cnum[2];
+            hist_entry[3] <= hist_entry[2];
         end
+        an_cnum   <= read_now[12] ? read_now[11:0] : created;
+        an_tx     <= r2_tile[6:1];
+        an_parity <= r2_tile[0];
     end
 
-    // The younger number links to the older one, a close carries its root's number
-    wire [11:0] link_old   = loser_older ? loser_now : cnum_now;
-    wire [11:0] link_young = loser_older ? cnum_now : loser_now;
-    wire        cmd_push   = merge_done | close_done;
+    integer slot_index;
+    always @(posedge clk) begin
+        for (slot_index = 0; slot_index < 32; slot_index = slot_index + 1)
+            if (close_done && (r2_slot == slot_index[4:0]))
+                numbered[slot_index] <= read_now[12];
+    end
+
+    // The larger number links to the smaller one, a close carries its region's number
+    wire [11:0] link_old   = loser_older ? loser_now[11:0] : read_now[11:0];
+    wire [11:0] link_young = loser_older ? read_now[11:0] : loser_now[11:0];
+    wire        link_push  = merge_done & both_numbered;
+    wire        score_push = close_done & read_now[12];
+    wire        cmd_push   = link_push | score_push;
 
     wire [24:0] cmd_head   = cmd_mem[cmd_read[3:0]];
 
     always @(posedge clk) begin
         if (cmd_push)
-            cmd_mem[cmd_write[3:0]] <= merge_done ? {1'b0, link_young, link_old} : {1'b1, cnum_now, 12'd0};
+            cmd_mem[cmd_write[3:0]] <= link_push ? {1'b0, link_young, link_old} : {1'b1, read_now[11:0], 12'd0};
     end
 
     // CREATION TABLE
@@ -404,7 +465,6 @@ module dgs_region_close (
     reg         sweep_wait;                  // a target read returns this cycle
     reg  [1:0]  sweep_wait_lane;
     reg  [1:0]  sweep_wait_target;
-    reg  [11:0] created;
 
     localparam SW_IDLE  = 3'd0;
     localparam SW_READ  = 3'd1;
@@ -430,7 +490,7 @@ module dgs_region_close (
     wire        lane_step   = (sweep_state == SW_LANE) & ~lane_blocked;
 
     wire        engine_idle = (q_retire == q_write) && (q_accum == q_write) && (q_table == q_write) &&
-                              !t_phase && !r1_valid && !r2_valid && accum_idle && !h_valid && !p_valid && !n_valid && !s_valid &&
+                              !t_phase && !r1_valid && !r2_valid && !an_valid && accum_idle && !h_valid && !p_valid && !n_valid && !s_valid &&
                               !c_valid && !src_any && !cmd_any && !rmw_write && !zero_any && !new_any && !wq_valid;
 
     wire        cmd_ready   = cmd_any & (~cmd_head[24] | src_any);
@@ -519,8 +579,8 @@ module dgs_region_close (
     wire [15:0] wait_entry    = ct_rdata[{sweep_wait_target, 4'd0} +: 16];
 
     always @(posedge clk) begin
-        if (l_valid && l_new && (l_cnum[1:0] == 2'd0))
-            zero_mem[zero_write[0]] <= l_cnum[11:2];
+        if (allocate && (created[1:0] == 2'd0))
+            zero_mem[zero_write[0]] <= created[11:2];
         if (go_cmd) begin
             rmw_cnum  <= cmd_head[23:12];
             rmw_entry <= cmd_head[24] ? {src_head, 2'b10, 12'd0} : {4'b0001, cmd_head[11:0]};
@@ -538,7 +598,7 @@ module dgs_region_close (
             ct_pending <= 1'b0;
             created    <= 12'd0;
         end else begin
-            if (l_valid && l_new && (l_cnum[1:0] == 2'd0))
+            if (allocate && (created[1:0] == 2'd0))
                 zero_write <= zero_write + 2'd1;
             if (go_zero)
                 zero_read <= zero_read + 2'd1;
@@ -548,8 +608,8 @@ module dgs_region_close (
                 cmd_read <= cmd_read + 5'd1;
             rmw_write  <= go_cmd;
             ct_pending <= go_ct;
-            if (l_valid && l_new)
-                created <= l_cnum + 12'd1;
+            if (allocate)
+                created <= created + 12'd1;
         end
     end
 
@@ -615,7 +675,7 @@ module dgs_region_close (
                     end
                 end
                 SW_DONE: begin
-                    if (!sweep_wait) begin
+                    if (!sweep_wait && tiles_done) begin
                         closing_done <= 1'b1;
                         sweep_state  <= SW_END;
                     end
@@ -639,7 +699,9 @@ module dgs_region_close (
         end else begin
             if (mg_valid && q_full)
                 cause_engine <= 1'b1;
-            if (cl_valid && (q_full || mg_valid))
+            if (rq_valid && !push_request)
+                cause_engine <= 1'b1;
+            if (cl_valid && (q_full || mg_valid || rq_valid))
                 cause_engine <= 1'b1;
             if (rm_valid && (rm_late || (row_parity ? (row_work0 != 6'd0) : (row_work1 != 6'd0))))
                 cause_engine <= 1'b1;

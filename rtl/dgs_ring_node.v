@@ -1,7 +1,7 @@
 // Register ring node with the block's register file.
 module dgs_ring_node #(
     parameter CFG_W    = 354,
-    parameter STATUS_W = 29
+    parameter STATUS_W = 49
 ) (
     input  wire                clk,
     input  wire                rst,
@@ -43,8 +43,9 @@ module dgs_ring_node #(
     reg          last_sideband_error;
     reg  [6:0]   last_causes;
     reg  [111:0] cause_counts;                  // seven 16-bit counters
-    reg  [11:0]  last_regions;
+    reg  [11:0]  last_numbers;
     reg  [7:0]   last_peak_live;
+    reg  [19:0]  last_regions;
 
     // INPUT WORD
     wire        in_write = ring_in_data[31];
@@ -88,7 +89,8 @@ module dgs_ring_node #(
             8'h26: read_value = {16'd0, cause_counts[79:64]};
             8'h27: read_value = {16'd0, cause_counts[95:80]};
             8'h28: read_value = {16'd0, cause_counts[111:96]};
-            8'h29: read_value = {8'd0, last_peak_live, 4'd0, last_regions};
+            8'h29: read_value = {8'd0, last_peak_live, 4'd0, last_numbers};
+            8'h2A: read_value = {12'd0, last_regions};
             default: begin
                 if (pending_addr[7:4] == 4'h1)
                     read_value = {16'd0, thresholds[16*pending_addr[3:0] +: 16]};
@@ -198,8 +200,9 @@ module dgs_ring_node #(
     wire [6:0]  status_causes   = status_word[6:0];
     wire        status_fell     = status_word[7];
     wire        status_sideband = status_word[8];
-    wire [11:0] status_regions  = status_word[20:9];
+    wire [11:0] status_numbers  = status_word[20:9];
     wire [7:0]  status_peak     = status_word[28:21];
+    wire [19:0] status_regions  = status_word[48:29];
 
     integer c;
 
@@ -210,15 +213,17 @@ module dgs_ring_node #(
             last_sideband_error <= 1'b0;
             last_causes         <= 7'd0;
             cause_counts        <= 112'd0;
-            last_regions        <= 12'd0;
+            last_numbers        <= 12'd0;
             last_peak_live      <= 8'd0;
+            last_regions        <= 20'd0;
         end else if (status_valid) begin
             frames_ended        <= frames_ended + 16'd1;
             last_fell_back      <= status_fell;
             last_sideband_error <= status_sideband;
             last_causes         <= status_causes;
-            last_regions        <= status_regions;
+            last_numbers        <= status_numbers;
             last_peak_live      <= status_peak;
+            last_regions        <= status_regions;
             for (c = 0; c < 7; c = c + 1) begin
                 if (status_causes[c] && cause_counts[16*c +: 16] != 16'hffff)
                     cause_counts[16*c +: 16] <= cause_counts[16*c +: 16] + 16'd1;

@@ -1,6 +1,6 @@
 // Toggle handshake that carries the status of each frame from the pixel domain to the ring domain.
 module dgs_status_cdc #(
-    parameter WIDTH = 29
+    parameter WIDTH = 49
 ) (
     input  wire             pix_clk,
     input  wire             pix_rst,

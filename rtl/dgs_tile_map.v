@@ -2,22 +2,26 @@
 module dgs_tile_map (
     input  wire        clk,
     input  wire        rst,
+    input  wire        frame_start,
     input  wire [11:0] cfg_height,
 
     // labeled stream
     input  wire        l_valid,
     input  wire        l_flag,
     input  wire [7:0]  l_label,
-    input  wire        l_new,
-    input  wire [11:0] l_cnum,
     input  wire [10:0] l_x,
     input  wire [10:0] l_y,
     input  wire        l_row_end,
 
-    // creation number of a label's region
-    output wire        eq_req,
-    output wire [7:0]  eq_label,
-    input  wire [11:0] eq_cnum,
+    // numbers of the tiles' first regions
+    input  wire        rq_taken,
+    input  wire        rq_parity,
+    input  wire        an_valid,
+    input  wire [11:0] an_cnum,
+    input  wire [5:0]  an_tx,
+    input  wire        an_parity,
+    output reg         an_space,
+    output reg         tiles_done,
 
     // pass-two tile requests
     input  wire        tq_valid,
@@ -37,12 +41,12 @@ module dgs_tile_map (
 
     assign last_y = cfg_height[11:1] - 1'b1;
 
+    wire clear = rst | frame_start;
+
     // STREAM INPUT
     reg        in_valid;
     reg        in_flag;
-    reg [7:0]  in_label;
-    reg        in_new;
-    reg [11:0] in_cnum;
+    reg        in_labeled;
     reg [10:0] in_x;
     reg [10:0] in_y;
     reg        in_row_end;
@@ -56,175 +60,45 @@ module dgs_tile_map (
 
     always @(posedge clk) begin
         in_flag <= l_flag;
-        in_label <= l_label;
-        in_new <= l_new;
-        in_cnum <= l_cnum;
+        in_labeled <= (l_label != 8'd0);
         in_x <= l_x;
         in_y <= l_y;
         in_row_end <= l_row_end;
     end
 
-    // RECENT REGIONS
-    // The lookup port knows a label only four cycles after its first quad, so the creation
-    // numbers of the regions started in the last four cycles are kept here.
-    reg  [3:0]  recent_valid;
-    reg  [7:0]  recent_label [0:3];
-    reg  [11:0] recent_cnum [0:3];
-    wire [3:0]  recent_hit;
-    reg  [11:0] recent_hit_cnum;
-
-    always @(posedge clk) begin
-        if (rst)
-            recent_valid <= 4'd0;
-        else
-            recent_valid <= {recent_valid[2:0], in_valid && in_new};
-    end
-
-    always @(posedge clk) begin
-        recent_label[0] <= in_label;
-        recent_cnum[0] <= in_cnum;
-        recent_label[1] <= recent_label[0];
-        recent_cnum[1] <= recent_cnum[0];
-        recent_label[2] <= recent_label[1];
-        recent_cnum[2] <= recent_cnum[1];
-        recent_label[3] <= recent_label[2];
-        recent_cnum[3] <= recent_cnum[2];
-    end
-
-    genvar i;
-
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : gen_recent
-            assign recent_hit[i] = recent_valid[i] && (recent_label[i] == in_label);
-        end
-    endgenerate
-
-    always @(*) begin
-        if (recent_hit[0])
-            recent_hit_cnum = recent_cnum[0];
-        else if (recent_hit[1])
-            recent_hit_cnum = recent_cnum[1];
-        else if (recent_hit[2])
-            recent_hit_cnum = recent_cnum[2];
-        else
-            recent_hit_cnum = recent_cnum[3];
-    end
-
-    // FIRST FLAGGED QUAD OF EACH TILE SEGMENT
+    // SEGMENT SUM
     // A segment is one quad row of one tile, from x = 32 tx to the tile's last column or the row end.
-    reg  segment_flagged;
-    wire segment_start;
-    wire segment_end;
-    wire first_flag;
-    wire direct;
+    reg  [5:0]  segment_count;
+    reg         segment_found;
+    wire        segment_start;
+    wire        segment_end;
+    wire [5:0]  count_next;
+    wire        found_next;
 
     assign segment_start = (in_x[4:0] == 5'd0);
     assign segment_end = (in_x[4:0] == 5'd31) || in_row_end;
-    assign first_flag = in_flag && (segment_start || !segment_flagged);
-    assign direct = in_new || (|recent_hit);
-    assign eq_req = in_valid && first_flag && !direct;
-    assign eq_label = in_label;
+    assign count_next = (segment_start ? 6'd0 : segment_count) + in_flag;
+    assign found_next = (segment_found && !segment_start) || in_labeled;
 
     always @(posedge clk) begin
-        if (in_valid)
-            segment_flagged <= in_flag || (segment_flagged && !segment_start);
-    end
-
-    // Three stages wait for the lookup answer, which arrives two cycles after the request and is
-    // registered before use
-    reg        wait_valid [0:2];
-    reg        wait_flag [0:2];
-    reg        wait_direct [0:2];
-    reg [11:0] wait_cnum [0:2];
-    reg        wait_start [0:2];
-    reg        wait_end [0:2];
-    reg        wait_row_end [0:2];
-    reg [5:0]  wait_tx [0:2];
-    reg [5:0]  wait_ty [0:2];
-    reg        wait_first_row [0:2];
-    reg        wait_last_row [0:2];
-    reg [11:0] eq_answer;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            wait_valid[0] <= 1'b0;
-            wait_valid[1] <= 1'b0;
-            wait_valid[2] <= 1'b0;
-        end else begin
-            wait_valid[0] <= in_valid;
-            wait_valid[1] <= wait_valid[0];
-            wait_valid[2] <= wait_valid[1];
-        end
-    end
-
-    always @(posedge clk) begin
-        wait_flag[0] <= in_flag;
-        wait_direct[0] <= direct;
-        wait_cnum[0] <= in_new ? in_cnum : recent_hit_cnum;
-        wait_start[0] <= segment_start;
-        wait_end[0] <= segment_end;
-        wait_row_end[0] <= in_row_end;
-        wait_tx[0] <= in_x[10:5];
-        wait_ty[0] <= in_y[10:5];
-        wait_first_row[0] <= (in_y[4:0] == 5'd0);
-        wait_last_row[0] <= (in_y[4:0] == 5'd31) || (in_y == last_y);
-        wait_flag[1] <= wait_flag[0];
-        wait_direct[1] <= wait_direct[0];
-        wait_cnum[1] <= wait_cnum[0];
-        wait_start[1] <= wait_start[0];
-        wait_end[1] <= wait_end[0];
-        wait_row_end[1] <= wait_row_end[0];
-        wait_tx[1] <= wait_tx[0];
-        wait_ty[1] <= wait_ty[0];
-        wait_first_row[1] <= wait_first_row[0];
-        wait_last_row[1] <= wait_last_row[0];
-        wait_flag[2] <= wait_flag[1];
-        wait_direct[2] <= wait_direct[1];
-        wait_cnum[2] <= wait_cnum[1];
-        wait_start[2] <= wait_start[1];
-        wait_end[2] <= wait_end[1];
-        wait_row_end[2] <= wait_row_end[1];
-        wait_tx[2] <= wait_tx[1];
-        wait_ty[2] <= wait_ty[1];
-        wait_first_row[2] <= wait_first_row[1];
-        wait_last_row[2] <= wait_last_row[1];
-        eq_answer <= eq_cnum;
-    end
-
-    // SEGMENT SUM
-    reg  [5:0]  segment_count;
-    reg         segment_found;
-    reg  [11:0] segment_cnum;
-    wire [5:0]  count_next;
-    wire        found_next;
-    wire [11:0] cnum_next;
-    wire [11:0] flagged_cnum;
-
-    assign flagged_cnum = wait_direct[2] ? wait_cnum[2] : eq_answer;
-    assign count_next = (wait_start[2] ? 6'd0 : segment_count) + wait_flag[2];
-    assign found_next = (segment_found && !wait_start[2]) || wait_flag[2];
-    assign cnum_next = (segment_found && !wait_start[2]) ? segment_cnum : flagged_cnum;
-
-    always @(posedge clk) begin
-        if (wait_valid[2]) begin
+        if (in_valid) begin
             segment_count <= count_next;
             segment_found <= found_next;
-            segment_cnum <= cnum_next;
         end
     end
 
     // COLUMN STATE UPDATE
-    // Words 0 to 63 of tmap3 (words 768 to 831 of the map) hold each tile column's running state:
-    // bits 10:0 count, bit 11 found, bits 23:12 creation number. The first quad row of a tile row
-    // starts from zero without a read, and its last row leaves the state unwritten.
+    // tmap3 words {0, ty[0], tx} hold each tile column's running state for two tile rows: bits 10:0
+    // count, bit 11 found (a labeled quad). The first quad row of a tile row starts from zero
+    // without a read.
     reg        event_valid [1:3];
     reg [5:0]  event_count [1:3];
     reg        event_found [1:3];
-    reg [11:0] event_cnum [1:3];
     reg [5:0]  event_tx [1:3];
     reg [5:0]  event_ty [1:3];
     reg        event_first_row [1:3];
     reg        event_last_row [1:3];
+    reg        event_frame_end [1:3];
     reg        event_row_end [1:3];
 
     always @(posedge clk) begin
@@ -233,7 +107,7 @@ module dgs_tile_map (
             event_valid[2] <= 1'b0;
             event_valid[3] <= 1'b0;
         end else begin
-            event_valid[1] <= wait_valid[2] && wait_end[2];
+            event_valid[1] <= in_valid && segment_end;
             event_valid[2] <= event_valid[1];
             event_valid[3] <= event_valid[2];
         end
@@ -242,27 +116,27 @@ module dgs_tile_map (
     always @(posedge clk) begin
         event_count[1] <= count_next;
         event_found[1] <= found_next;
-        event_cnum[1] <= cnum_next;
-        event_tx[1] <= wait_tx[2];
-        event_ty[1] <= wait_ty[2];
-        event_first_row[1] <= wait_first_row[2];
-        event_last_row[1] <= wait_last_row[2];
-        event_row_end[1] <= wait_row_end[2];
+        event_tx[1] <= in_x[10:5];
+        event_ty[1] <= in_y[10:5];
+        event_first_row[1] <= (in_y[4:0] == 5'd0);
+        event_last_row[1] <= (in_y[4:0] == 5'd31) || (in_y == last_y);
+        event_frame_end[1] <= (in_y == last_y);
+        event_row_end[1] <= in_row_end;
         event_count[2] <= event_count[1];
         event_found[2] <= event_found[1];
-        event_cnum[2] <= event_cnum[1];
         event_tx[2] <= event_tx[1];
         event_ty[2] <= event_ty[1];
         event_first_row[2] <= event_first_row[1];
         event_last_row[2] <= event_last_row[1];
+        event_frame_end[2] <= event_frame_end[1];
         event_row_end[2] <= event_row_end[1];
         event_count[3] <= event_count[2];
         event_found[3] <= event_found[2];
-        event_cnum[3] <= event_cnum[2];
         event_tx[3] <= event_tx[2];
         event_ty[3] <= event_ty[2];
         event_first_row[3] <= event_first_row[2];
         event_last_row[3] <= event_last_row[2];
+        event_frame_end[3] <= event_frame_end[2];
         event_row_end[3] <= event_row_end[2];
     end
 
@@ -270,10 +144,8 @@ module dgs_tile_map (
     reg  [63:0] state_word;
     wire [10:0] old_count;
     wire        old_found;
-    wire [11:0] old_cnum;
     wire [10:0] new_count;
     wire        new_found;
-    wire [11:0] new_cnum;
     wire [63:0] state_rdata;
 
     assign state_read = event_valid[1] && !event_first_row[1];
@@ -284,16 +156,14 @@ module dgs_tile_map (
 
     assign old_count = event_first_row[3] ? 11'd0 : state_word[10:0];
     assign old_found = !event_first_row[3] && state_word[11];
-    assign old_cnum = state_word[23:12];
     assign new_count = old_count + event_count[3];
     assign new_found = old_found || event_found[3];
-    assign new_cnum = old_found ? old_cnum : event_cnum[3];
 
     // A write waits while the port reads for a later segment. Two segment ends three cycles apart
     // meet here, which only the last, short segment of a row can cause.
     reg        state_write;
-    reg [5:0]  state_write_tx;
-    reg [23:0] state_write_data;
+    reg [6:0]  state_write_column;
+    reg [11:0] state_write_data;
     wire       state_write_issue;
 
     assign state_write_issue = state_write && !state_read;
@@ -301,31 +171,181 @@ module dgs_tile_map (
     always @(posedge clk) begin
         if (rst)
             state_write <= 1'b0;
-        else if (event_valid[3] && !event_last_row[3])
+        else if (event_valid[3])
             state_write <= 1'b1;
         else if (state_write_issue)
             state_write <= 1'b0;
     end
 
     always @(posedge clk) begin
-        if (event_valid[3] && !event_last_row[3]) begin
-            state_write_tx <= event_tx[3];
-            state_write_data <= {new_cnum, new_found, new_count};
+        if (event_valid[3]) begin
+            state_write_column <= {event_ty[3][0], event_tx[3]};
+            state_write_data <= {new_found, new_count};
+        end
+    end
+
+    // NUMBER ANSWERS
+    // Each tile's number has a word of its own, {1, ty[0], tx}, written by its answer alone, so no
+    // segment write can clear it. Answers wait here while the port serves the segments.
+    reg  [18:0] answer_mem [0:7];
+    reg  [3:0]  answer_write;
+    reg  [3:0]  answer_read;
+    wire [3:0]  answer_count = answer_write - answer_read;
+    wire        answer_any = (answer_write != answer_read);
+    wire [18:0] answer_head = answer_mem[answer_read[2:0]];
+    wire        answer_issue = answer_any && !state_read && !state_write;
+    reg  [6:0]  outstanding [0:1];           // requests taken and not yet written, per tile row parity
+
+    always @(posedge clk) begin
+        if (an_valid)
+            answer_mem[answer_write[2:0]] <= {an_parity, an_tx, an_cnum};
+        if (clear) begin
+            answer_write <= 4'd0;
+            answer_read <= 4'd0;
+            an_space <= 1'b1;
+        end else begin
+            if (an_valid)
+                answer_write <= answer_write + 4'd1;
+            if (answer_issue)
+                answer_read <= answer_read + 4'd1;
+            an_space <= (answer_count < 4'd4);
+        end
+    end
+
+    integer side;
+    always @(posedge clk) begin
+        for (side = 0; side < 2; side = side + 1)
+            if (clear)
+                outstanding[side] <= 7'd0;
+            else
+                outstanding[side] <= outstanding[side] + {6'd0, rq_taken && (rq_parity == side[0])}
+                                     - {6'd0, answer_issue && (answer_head[18] == side[0])};
+    end
+
+    // FINAL ENTRIES
+    // A tile row's final entries are written once its last segment has been stored and every number
+    // request it made has been answered. Each tile takes a read of its state word and of its number
+    // word, and four tiles share a word of the final map. The last tile row is written while the
+    // frame closes.
+    localparam [2:0] F_IDLE   = 3'd0;
+    localparam [2:0] F_STATE  = 3'd1;
+    localparam [2:0] F_LATCH  = 3'd2;
+    localparam [2:0] F_NUMBER = 3'd3;
+    localparam [2:0] F_ENTRY  = 3'd4;
+
+    reg  [1:0]  row_ready;                   // a finished tile row waits, per parity
+    reg  [5:0]  row_ty [0:1];
+    reg  [5:0]  row_last_tx [0:1];
+    reg  [1:0]  row_frame_end;
+
+    reg  [2:0]  final_state;
+    reg         final_parity;
+    reg  [5:0]  final_ty;
+    reg  [5:0]  final_tx;
+    reg  [5:0]  final_last_tx;
+    reg         final_frame_end;
+    reg  [11:0] final_tile_state;            // {found, count}
+    wire        final_port = !state_read && !state_write && !answer_any;
+    wire        final_read = final_port && ((final_state == F_STATE) || (final_state == F_NUMBER));
+    wire [1:0]  final_go;
+
+    assign final_go[0] = row_ready[0] && (outstanding[0] == 7'd0);
+    assign final_go[1] = row_ready[1] && (outstanding[1] == 7'd0);
+
+    wire        finish_row = event_valid[3] && event_last_row[3] && event_row_end[3];
+    wire        final_next = (final_state == F_ENTRY);
+    wire        final_end = final_next && (final_tx == final_last_tx);
+
+    integer row;
+    always @(posedge clk) begin
+        for (row = 0; row < 2; row = row + 1) begin
+            if (clear)
+                row_ready[row] <= 1'b0;
+            else if (finish_row && (event_ty[3][0] == row[0]))
+                row_ready[row] <= 1'b1;
+            else if ((final_state == F_IDLE) && final_go[row] && (row[0] == !final_go[0]))
+                row_ready[row] <= 1'b0;
+            if (finish_row && (event_ty[3][0] == row[0])) begin
+                row_ty[row] <= event_ty[3];
+                row_last_tx[row] <= event_tx[3];
+                row_frame_end[row] <= event_frame_end[3];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (clear) begin
+            final_state <= F_IDLE;
+            tiles_done <= 1'b0;
+        end else begin
+            case (final_state)
+                F_IDLE: begin
+                    if (final_go != 2'd0) begin
+                        final_parity <= !final_go[0];
+                        final_ty <= row_ty[!final_go[0]];
+                        final_last_tx <= row_last_tx[!final_go[0]];
+                        final_frame_end <= row_frame_end[!final_go[0]];
+                        final_tx <= 6'd0;
+                        final_state <= F_STATE;
+                    end
+                end
+                F_STATE: begin
+                    if (final_read)
+                        final_state <= F_LATCH;
+                end
+                F_LATCH: begin
+                    final_state <= F_NUMBER;
+                end
+                F_NUMBER: begin
+                    if (final_read)
+                        final_state <= F_ENTRY;
+                end
+                F_ENTRY: begin
+                    final_tx <= final_tx + 6'd1;
+                    if (final_end) begin
+                        final_state <= F_IDLE;
+                        if (final_frame_end)
+                            tiles_done <= 1'b1;
+                    end else begin
+                        final_state <= F_STATE;
+                    end
+                end
+                default: final_state <= F_IDLE;
+            endcase
+        end
+        if (final_state == F_LATCH)
+            final_tile_state <= state_rdata[11:0];
+    end
+
+    reg  [7:0]  tmap3_addr;
+    reg  [63:0] tmap3_wdata;
+
+    always @(*) begin
+        if (state_read) begin
+            tmap3_addr = {1'b0, event_ty[1][0], event_tx[1]};
+            tmap3_wdata = 64'd0;
+        end else if (state_write) begin
+            tmap3_addr = {1'b0, state_write_column};
+            tmap3_wdata = {52'd0, state_write_data};
+        end else if (answer_any) begin
+            tmap3_addr = {1'b1, answer_head[18:12]};
+            tmap3_wdata = {52'd0, answer_head[11:0]};
+        end else begin
+            tmap3_addr = {final_state == F_NUMBER, final_parity, final_tx};
+            tmap3_wdata = 64'd0;
         end
     end
 
     dgs_sram_256x64 tmap3 (
         .clk(clk),
-        .ce(state_read || state_write_issue),
-        .we(!state_read),
-        .addr(state_read ? {2'b00, event_tx[1]} : {2'b00, state_write_tx}),
-        .wdata({40'd0, state_write_data}),
+        .ce(state_read || state_write_issue || answer_issue || final_read),
+        .we(!state_read && (state_write || answer_any)),
+        .addr(tmap3_addr),
+        .wdata(tmap3_wdata),
         .rdata(state_rdata)
     );
 
-    // FINAL ENTRIES
-    // Four tiles share a word of the final map, so the entries of a tile row's last quad row are
-    // gathered and each word is written once, after its fourth column or at the row end.
+    wire [10:0] final_count;
     wire [3:0]  coverage_raw;
     wire [3:0]  coverage;
     wire [15:0] final_entry;
@@ -334,14 +354,15 @@ module dgs_tile_map (
     wire [1:0]  slot;
 
     // min(15, (count + 63) >> 6) for counts up to 1,024
-    assign coverage_raw = new_count[9:6] + (|new_count[5:0]);
-    assign coverage = (new_count[10] || (new_count[9:6] == 4'd15 && |new_count[5:0])) ? 4'd15 : coverage_raw;
-    assign final_entry = {coverage, new_found ? new_cnum : 12'd0};
-    assign slot = event_tx[3][1:0];
-    assign word_done = (slot == 2'd3) || event_row_end[3];
+    assign final_count = final_tile_state[10:0];
+    assign coverage_raw = final_count[9:6] + (|final_count[5:0]);
+    assign coverage = (final_count[10] || (final_count[9:6] == 4'd15 && |final_count[5:0])) ? 4'd15 : coverage_raw;
+    assign final_entry = {coverage, final_tile_state[11] ? state_rdata[11:0] : 12'd0};
+    assign slot = final_tx[1:0];
+    assign word_done = (slot == 2'd3) || final_end;
 
     always @(posedge clk) begin
-        if (event_valid[3] && event_last_row[3]) begin
+        if (final_next) begin
             if (slot == 2'd0)
                 gathered[0] <= final_entry;
             if (slot == 2'd1)
@@ -360,12 +381,12 @@ module dgs_tile_map (
         if (rst)
             final_write <= 1'b0;
         else
-            final_write <= event_valid[3] && event_last_row[3] && word_done;
+            final_write <= final_next && word_done;
     end
 
     always @(posedge clk) begin
-        final_bank <= event_ty[3][5:4];
-        final_addr <= {event_ty[3][3:0], event_tx[3][5:2]};
+        final_bank <= final_ty[5:4];
+        final_addr <= {final_ty[3:0], final_tx[5:2]};
         final_word[15:0] <= (slot == 2'd0) ? final_entry : gathered[0];
         final_word[31:16] <= (slot == 2'd1) ? final_entry : ((slot > 2'd1) ? gathered[1] : 16'd0);
         final_word[47:32] <= (slot == 2'd2) ? final_entry : ((slot > 2'd2) ? gathered[2] : 16'd0);
@@ -407,6 +428,8 @@ module dgs_tile_map (
     end
 
     wire [63:0] bank_rdata [0:2];
+
+    genvar i;
 
     generate
         for (i = 0; i < 3; i = i + 1) begin : gen_bank
