@@ -89,7 +89,7 @@ module dgs_region_close (
     wire [1:0]  push_zero    = push_close ? {1'b0, row_parity} : (row_parity ? 2'd0 : push_now);
     wire [1:0]  push_one     = push_close ? {1'b0, ~row_parity} : (row_parity ? push_now : 2'd0);
 
-    wire        retire     = (q_retire != q_accum) && (q_retire != q_table);
+    wire        retire     = (q_retire != q_accum) && (q_retire != q_decided);
     wire        retire_tag = queue[q_retire[4:0]][0];
 
     assign rq_taken = push_request;
