@@ -198,17 +198,17 @@ module dgs_labeler #(
             s0_valid <= 1'b0;
         else
             s0_valid <= k_valid;
-        s0_flag         <= k_flag;
-        s0_clip         <= k_clip;
-        s0_dark         <= k_dark;
-        s0_x            <= k_x;
-        s0_y            <= k_y;
-        s0_row_end      <= k_row_end;
-        s0_last         <= k_last;
-        s0_first        <= k_first;
+        s0_flag           <= k_flag;
+        s0_clip           <= k_clip;
+        s0_dark           <= k_dark;
+        s0_x              <= k_x;
+        s0_y              <= k_y;
+        s0_row_end        <= k_row_end;
+        s0_last           <= k_last;
+        s0_first          <= k_first;
         s0_tile_row_start <= k_first & (k_y[4:0] == 5'd0);
-        s0_raw_up       <= k_raw_up;
-        s0_raw_up_right <= k_raw_up_right;
+        s0_raw_up         <= k_raw_up;
+        s0_raw_up_right   <= k_raw_up_right;
     end
 
     wire [2047:0] root_all;                  // root of every label, label 0 reads 0
