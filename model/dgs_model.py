@@ -2,14 +2,14 @@ import numpy as np
 from dataclasses import dataclass, field
 
 SAT20 = (1 << 20) - 1
-CREATION_NUMBERS = 3072
 TILE = 32
 LABELS_DEFAULT = 128
 CHUNK = 1 << 20
 
 # Engine overflow (cause 2) depends on the cycle timing of the merge and close
-# queue, which this model does not have. It never sets cause 2, so test cases
-# must keep the merges and closes of every row well inside the engine's rate.
+# queue, which this model does not have. It sets cause 2 only where a case says
+# so, and other cases must keep every row's queue work well inside the engine's
+# rate. Cause 1 (creation numbers) can no longer happen and is never set.
 
 
 # REGISTERS
@@ -138,6 +138,9 @@ class Labeling:
     run_component: list                # per row, component index of each run
     component_last_row: np.ndarray     # last row holding a quad of the component
     totals: np.ndarray                 # (components, 7): A, C(s), C(m), C(l), D(s), D(m), D(l)
+    requests_per_row: np.ndarray       # number requests made in each row
+    numbers_used: int                  # creation numbers handed out over the frame
+    tile_numbers: dict                 # (ty, tx): creation number returned to the tile
 
     def component_at(self, y, x):
         starts = self.run_starts[y]
@@ -153,10 +156,16 @@ def find_runs(row):
 
 
 def label_regions(flags, clipped, dark):
-    """flags (rows, width) bool; clipped, dark (rows, width, 3) bool."""
+    """flags (rows, width) bool; clipped, dark (rows, width, 3) bool.
+
+    Creation numbers are handed out on demand. The first flagged quad of each tile requests one for
+    its root, after that quad's own merge. Merges and requests are served in stream order: a request
+    keeps the root's number or takes the next one, and a merge keeps the smaller of two numbers.
+    """
     rows, width = flags.shape
     parent = []
     last_row = []
+    number = []
 
     def find(node):
         while parent[node] != node:
@@ -167,35 +176,66 @@ def label_regions(flags, clipped, dark):
     bits = np.concatenate([flags[..., None], clipped, dark], axis=2).astype(np.int64)
     new_per_row = np.zeros(rows, dtype=np.int64)
     merges_per_row = np.zeros(rows, dtype=np.int64)
+    requests_per_row = np.zeros(rows, dtype=np.int64)
     run_starts, run_nodes, run_sums = [], [], []
     previous_starts = np.zeros(0, dtype=np.int64)
     previous_ends = np.zeros(0, dtype=np.int64)
     previous_nodes = []
+    tile_columns = -(-width // TILE)
+    found = np.zeros(tile_columns, dtype=bool)
+    numbers_used = 0
+    tile_numbers = {}
 
     for y in range(rows):
+        if y % TILE == 0:
+            found[:] = False
         starts, ends = find_runs(flags[y])
         first = np.searchsorted(previous_ends, starts - 1, side="left")
         beyond = np.searchsorted(previous_starts, ends + 1, side="right")
         nodes = []
         for i in range(len(starts)):
+            s, e = int(starts[i]), int(ends[i])
             a, b = int(first[i]), int(beyond[i])
-            is_new = a >= b or previous_starts[a] > starts[i] + 1
+            is_new = a >= b or previous_starts[a] > s + 1
             if is_new:
                 current = len(parent)
                 parent.append(current)
                 last_row.append(y)
+                number.append(-1)
                 new_per_row[y] += 1
+                joins = range(a, b)
             else:
                 current = find(previous_nodes[a])
-            for j in range(a, b):
-                other = find(previous_nodes[j])
-                if other != current:
-                    # the older region keeps the root, as the creation number does
+                joins = range(a + 1, b)
+
+            # events of the run in stream order, a quad's merge ahead of its request
+            events = [(max(s, int(previous_starts[j]) - 1), 0, j) for j in joins]
+            for column in range(s // TILE, e // TILE + 1):
+                if not found[column]:
+                    found[column] = True
+                    events.append((max(s, column * TILE), 1, column))
+            events.sort()
+
+            for _, kind, item in events:
+                if kind == 0:
+                    other = find(previous_nodes[item])
+                    if other == current:
+                        continue
+                    # the older region keeps the root
                     keep, lose = min(current, other), max(current, other)
                     parent[lose] = keep
                     last_row[keep] = max(last_row[keep], last_row[lose])
+                    numbered = [n for n in (number[keep], number[lose]) if n >= 0]
+                    number[keep] = min(numbered) if numbered else -1
                     merges_per_row[y] += 1
                     current = keep
+                else:
+                    root = find(current)
+                    if number[root] < 0:
+                        number[root] = numbers_used
+                        numbers_used += 1
+                    tile_numbers[(y // TILE, item)] = number[root]
+                    requests_per_row[y] += 1
             last_row[current] = y
             nodes.append(current)
 
@@ -218,7 +258,35 @@ def label_regions(flags, clipped, dark):
         if len(nodes):
             np.add.at(totals, component, sums)
 
-    return Labeling(rows, width, new_per_row, merges_per_row, run_starts, run_component, last, totals)
+    return Labeling(rows, width, new_per_row, merges_per_row, run_starts, run_component, last, totals,
+                    requests_per_row, numbers_used, tile_numbers)
+
+
+def refused_after_labels(flags, row, granted):
+    """Flags of the quads that take a label once the labels run out in the given row.
+
+    The first granted new regions of that row still take one. From then on a quad that would start a
+    region is refused and counts as unflagged, for its neighbours too, so a run is labeled only from
+    its first quad that touches a labeled quad in the row above.
+    """
+    labeled = flags.copy()
+    rows, width = flags.shape
+    for y in range(row, rows):
+        above = labeled[y - 1] if y > 0 else np.zeros(width, dtype=bool)
+        padded = np.concatenate(([False], above, [False]))
+        touches = padded[:-2] | padded[1:-1] | padded[2:]
+        starts, ends = find_runs(flags[y])
+        new_seen = 0
+        for s, e in zip(starts, ends):
+            if touches[s]:
+                continue
+            new_seen += 1
+            if y == row and new_seen <= granted:
+                continue
+            hits = np.flatnonzero(touches[s:e + 1])
+            stop = s + int(hits[0]) if len(hits) else e + 1
+            labeled[y, s:stop] = False
+    return labeled
 
 
 def region_sources(totals, config):
@@ -240,11 +308,12 @@ class LabelCount:
     regions: int
     peak: int
     labels_exhausted: bool
-    numbers_exhausted: bool
+    exhausted_row: int = -1     # row in which the labels ran out
+    granted_in_row: int = 0     # new regions of that row that still took a label
 
 
 def count_labels(labeling, labels=LABELS_DEFAULT):
-    """Regions created and most labels live, with causes 0 and 1, in stream order."""
+    """Regions created and most labels live, with cause 0, in stream order."""
     rows = labeling.rows
     freed = np.zeros(rows + 2, dtype=np.int64)
 
@@ -261,20 +330,18 @@ def count_labels(labeling, labels=LABELS_DEFAULT):
         if y > 0:
             live -= freed[y - 1]
         wanted = int(labeling.new_per_row[y])
-        label_room = limit - live
-        number_room = CREATION_NUMBERS - created
-        granted = min(wanted, label_room, number_room)
+        granted = min(wanted, limit - live)
         created += granted
         live += granted
         peak = max(peak, live)
         if wanted > granted:
-            return LabelCount(created, peak, granted == label_room, granted == number_room)
-    return LabelCount(created, peak, False, False)
+            return LabelCount(created, peak, True, y, granted)
+    return LabelCount(created, peak, False)
 
 
 def engine_load(labeling):
-    """Merges and closes that each row end hands to the merge and close queue."""
-    load = labeling.merges_per_row.copy()
+    """Merges, number requests and closes that each row hands to the merge and close queue."""
+    load = labeling.merges_per_row + labeling.requests_per_row
     closing = labeling.component_last_row + 1
     closing = closing[closing < labeling.rows]
     np.add.at(load, closing, 1)
@@ -393,7 +460,9 @@ class FrameStatus:
     causes: int = 0
     sideband: bool = False
     regions: int = 0
+    numbers: int = 0
     peak_labels: int = 0
+    pass_one_row_error: bool = False
     config: Config = None
     fallback_at_pass_two: bool = False
     busiest_row: int = 0        # most merges and closes queued by one row
@@ -405,8 +474,25 @@ class FrameStatus:
     def status_word(self):
         return (int(self.fell_back) << 16) | (int(self.sideband) << 17)
 
+    def numbers_word(self):
+        return (self.numbers & 0xFFF) | (min(self.peak_labels, 255) << 16)
+
     def regions_word(self):
-        return (self.regions & 0xFFF) | (min(self.peak_labels, 255) << 16)
+        return self.regions & 0xFFFFF
+
+    def status_line(self):
+        """{STATUS & 32'h0003_0000, CAUSES, NUMBERS, REGIONS} as one 128-bit value."""
+        return ((int(self.status_word()) << 96) | (int(self.causes) << 64) | (int(self.numbers_word()) << 32)
+                | int(self.regions_word()))
+
+    def status_mask(self):
+        """Bits of the status line that the interface defines for this frame."""
+        mask = (1 << 128) - 1
+        if self.pass_one_row_error:
+            mask &= ~((0x7 << 64) | (0xFFFFFFFF << 32) | 0xFFFFFFFF)
+        if self.causes & (1 << CAUSE_ENGINE):
+            mask &= ~(0xFFFFFFFF << 32)
+        return mask
 
 
 @dataclass
@@ -498,7 +584,11 @@ def run_pass_one(stream, rows, config, labels):
 
     labeling = label_regions(flags, clipped, dark)
     count = count_labels(labeling, labels)
-    return labeling, count, flags
+    numbers = labeling.numbers_used
+    if count.labels_exhausted:
+        labeled = refused_after_labels(flags, count.exhausted_row, count.granted_in_row)
+        numbers = label_regions(labeled, clipped, dark).numbers_used
+    return labeling, count, flags, numbers
 
 
 def run_pass_two(stream, rows, config, weights):
@@ -520,8 +610,12 @@ def run_pass_two(stream, rows, config, weights):
     return np.concatenate(outputs) if outputs else np.zeros((0, 4), np.int64)
 
 
-def run(stream, labels=LABELS_DEFAULT):
-    """Runs the frame protocol over a whole stream."""
+def run(stream, labels=LABELS_DEFAULT, engine_overflow=()):
+    """Runs the frame protocol over a whole stream.
+
+    engine_overflow holds the first quads of frames whose pass one is known to overflow the merge and
+    close queue. The model has no queue timing, so it takes cause 2 for those frames as given.
+    """
     total = len(stream.sof)
     sof_index = np.flatnonzero(stream.sof)
     out_index, out_data = [], []
@@ -553,13 +647,17 @@ def run(stream, labels=LABELS_DEFAULT):
 
         if not stream.pass_bit[start]:
             one = walk_pass(stream, start, config)
-            labeling, count, flags = run_pass_one(stream, one, config, labels)
+            labeling, count, flags, numbers = run_pass_one(stream, one, config, labels)
             frame.regions = count.regions
+            frame.numbers = numbers
             frame.peak_labels = count.peak
             frame.busiest_row = int(engine_load(labeling).max(initial=0))
-            frame.causes |= (count.labels_exhausted << CAUSE_LABELS) | (count.numbers_exhausted << CAUSE_NUMBERS)
+            frame.causes |= count.labels_exhausted << CAUSE_LABELS
+            if start in engine_overflow:
+                frame.causes |= 1 << CAUSE_ENGINE
             if one.first_error >= 0:
                 frame.causes |= 1 << CAUSE_ROW_LENGTH
+                frame.pass_one_row_error = True
             position = one.end
             if one.early_sof:
                 frame.causes |= 1 << CAUSE_EARLY_END

@@ -7,7 +7,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dgs_model as model
 
 # Setting DGS_MODEL_TEST_SKEW to a nonzero value shifts the hand-computed blend
-# value, so the suite can be seen to fail on a wrong expectation.
+# value and the creation numbers of the tile row test, so the suite can be seen
+# to fail on a wrong expectation.
 SKEW = int(os.environ.get("DGS_MODEL_TEST_SKEW", "0"))
 
 CONFIG = model.Config(width=512, height=64, gain_short=4096, gain_long=256, clip_level=4000,
@@ -139,7 +140,7 @@ def test_label_life():
     assert (count.regions, count.peak, count.labels_exhausted) == (32, 12, False)
     # 5 a row: row 2 takes 3 more labels, the 14th region finds none
     count = model.count_labels(model.label_regions(specks(8, 5), bits, bits), labels=16)
-    assert (count.regions, count.peak, count.labels_exhausted, count.numbers_exhausted) == (13, 13, True, False)
+    assert (count.regions, count.peak, count.labels_exhausted) == (13, 13, True)
 
 
 def test_merged_label_freed_after_one_row():
@@ -153,6 +154,83 @@ def test_merged_label_freed_after_one_row():
     flags[3, 12] = True
     count = model.count_labels(model.label_regions(flags, bits, bits), labels=6)
     assert (count.regions, count.peak, count.labels_exhausted) == (4, 3, True)
+
+
+# CREATION NUMBERS
+
+def numbering(flags):
+    bits = np.zeros(flags.shape + (3,), dtype=bool)
+    return model.label_regions(flags, bits, bits)
+
+
+def test_number_from_tile_row_above():
+    # speck B is tile (0, 1)'s first quad in row 3 and takes number 0; bar A takes 1 in row 10 and
+    # enters tile (1, 0) in row 32, where the request keeps its number
+    flags = np.zeros((64, 64), dtype=bool)
+    flags[3, 40] = True
+    flags[10:41, 5] = True
+    labeling = numbering(flags)
+    assert labeling.numbers_used == 2
+    assert labeling.tile_numbers == {(0, 1): 0, (0, 0): 1 + SKEW, (1, 0): 1}
+
+
+def merge_at_tile_start(left, right, left_first=True):
+    # bars end in row 31 at columns left and right, and quad (left + 1, 32) joins them as the first
+    # quad of tile (1, 0); a speck at (0, 0) comes first in tile (0, 0) unless left_first
+    flags = np.zeros((64, 64), dtype=bool)
+    if not left_first:
+        flags[0, 0] = True
+    flags[28:32, left] = True
+    flags[28:32, right] = True
+    flags[32, left + 1] = True
+    flags[33, left + 2] = True
+    return numbering(flags)
+
+
+def test_merge_neither_numbered():
+    # speck 0, then bars at 10 and 12 with no number: the request after the merge takes number 1
+    labeling = merge_at_tile_start(10, 12, left_first=False)
+    assert labeling.merges_per_row[32] == 1 and labeling.requests_per_row[32] == 1
+    assert labeling.numbers_used == 2 and labeling.tile_numbers[(1, 0)] == 1
+
+
+def test_merge_one_numbered():
+    # the left bar is tile (0, 0)'s first region (number 0), the right one has none
+    labeling = merge_at_tile_start(10, 12)
+    assert labeling.numbers_used == 1 and labeling.tile_numbers == {(0, 0): 0, (1, 0): 0}
+
+
+def test_merge_both_numbered():
+    # bars at 30 and 32 take 0 and 1 in row 28; the survivor keeps 0, which tile (1, 0) gets at
+    # the merge quad (31, 32) and tile (1, 1) at quad (32, 33)
+    labeling = merge_at_tile_start(30, 32)
+    assert labeling.numbers_used == 2
+    assert labeling.tile_numbers == {(0, 0): 0, (0, 1): 1, (1, 0): 0, (1, 1): 0}
+
+
+def test_numbers_against_regions():
+    # 24 specks in tile (0, 0) and 8 in tile (0, 1): 32 regions, two numbers
+    flags = np.zeros((32, 64), dtype=bool)
+    flags[0:24:2, 0:4:2] = True
+    flags[0:16:2, 40] = True
+    labeling = numbering(flags)
+    count = model.count_labels(labeling)
+    assert count.regions == 32 and labeling.numbers_used == 2 and labeling.requests_per_row.sum() == 2
+
+
+def test_refused_quads_take_no_number():
+    # LABELS = 6 leaves three live labels: specks 26, 28 and 30 take them in row 0 and speck 40,
+    # tile (0, 1)'s only flagged quad, is refused. Row 1's run 22 to 27 is labeled from quad 25,
+    # the first that touches a labeled quad above.
+    flags = np.zeros((4, 64), dtype=bool)
+    flags[0, [26, 28, 30, 40]] = True
+    flags[1, 22:28] = True
+    labeling = numbering(flags)
+    count = model.count_labels(labeling, labels=6)
+    assert (count.regions, count.labels_exhausted, count.exhausted_row, count.granted_in_row) == (3, True, 0, 3)
+    labeled = model.refused_after_labels(flags, count.exhausted_row, count.granted_in_row)
+    assert not labeled[0, 40] and not labeled[1, 22:25].any() and labeled[1, 25:28].all()
+    assert labeling.numbers_used == 2 and numbering(labeled).numbers_used == 1
 
 
 # TEST FILES
