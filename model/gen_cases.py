@@ -179,12 +179,15 @@ class Case:
         self.name = name
         self.labels = labels
         self.frames = []   # (config, [raw, pass, sof, eol])
+        self.overflowing = set()
 
-    def add(self, config, quads):
+    def add(self, config, quads, engine_overflow=False):
+        if engine_overflow:
+            self.overflowing.add(len(self.frames))
         self.frames.append((config, quads))
 
-    def add_two_pass(self, config, grid):
-        self.add(config, concat(pass_stream(grid, 0), pass_stream(grid, 1)))
+    def add_two_pass(self, config, grid, engine_overflow=False):
+        self.add(config, concat(pass_stream(grid, 0), pass_stream(grid, 1)), engine_overflow)
 
     def build(self):
         parts = [quads for _, quads in self.frames]
@@ -192,7 +195,8 @@ class Case:
         starts = np.cumsum([0] + [len(p[0]) for p in parts])
         commits = [(int(starts[i]), config) for i, (config, _) in enumerate(self.frames)]
         stream = model.Stream(raw, pass_bit, sof, eol, commits)
-        result = model.run(stream, labels=self.labels)
+        overflow = [int(starts[i]) for i in sorted(self.overflowing)]
+        result = model.run(stream, labels=self.labels, engine_overflow=overflow)
         if result.unfinished is not None:
             raise AssertionError("%s: a frame is left unfinished" % self.name)
         if len(result.frames) != len(self.frames):
@@ -230,16 +234,20 @@ class Case:
 
         with open(os.path.join(folder, "status.hex"), "w") as f:
             for frame in result.frames:
-                f.write("%08x%08x%08x\n" % (frame.status_word(), frame.causes, frame.regions_word()))
+                f.write("%032x\n" % frame.status_line())
+        with open(os.path.join(folder, "mask.hex"), "w") as f:
+            for frame in result.frames:
+                f.write("%032x\n" % frame.status_mask())
 
         size = sum(os.path.getsize(os.path.join(folder, n)) for n in os.listdir(folder))
         lines = []
         for i, frame in enumerate(result.frames):
             config = frame.config
-            lines.append("  frame %d: %dx%d in %d out %d causes %s fallback %d sideband %d regions %d peak %d busiest row %d" % (
-                i, config.width, config.height, starts[i + 1] - starts[i], outputs[i + 1] - outputs[i],
-                format(frame.causes, "07b")[::-1], frame.fell_back, frame.sideband, frame.regions,
-                frame.peak_labels, frame.busiest_row))
+            lines.append("  frame %d: %dx%d in %d out %d causes %s fallback %d sideband %d regions %d numbers %d "
+                         "peak %d busiest row %d" % (
+                             i, config.width, config.height, starts[i + 1] - starts[i], outputs[i + 1] - outputs[i],
+                             format(frame.causes, "07b")[::-1], frame.fell_back, frame.sideband, frame.regions,
+                             frame.numbers, frame.peak_labels, frame.busiest_row))
         print("%s: %d input quads, %d output quads, %.2f MB" % (
             self.name, len(stream.sof), len(result.out_index), size / 1e6))
         print("\n".join(lines))
@@ -361,28 +369,133 @@ def case_shapes():
     return case
 
 
-# OVERFLOW
+# CREATION NUMBERS
 
-def case_overflow():
-    case = Case("overflow")
-    rng = np.random.default_rng(30)
+SOURCE_KINDS = {
+    "short": [("mclip", 1)],
+    "medium": [("plain", 3), ("lclip", 1)],
+    "long": [("mclip", 1), ("sdark", 1)],
+}
 
-    # labels: 256 bars kept open from row 0, so the new region after LABELS - 3 live ones has no label
-    config = sized(SHAPE_CONFIG, 1024, 64)
+
+def blob(grid, rows, columns, source, rng):
+    """A region of the given source; "long" needs two quads or more."""
+    ys, xs = cells(rows, columns)
+    if source == "long":
+        put(grid, ys[0], xs[0], "mclip")
+        put(grid, ys[-1], xs[-1], "sdark")
+        striped(grid, ys[1:-1], xs[1:-1], [("plain", 1)], rng)
+    else:
+        striped(grid, ys, xs, SOURCE_KINDS[source], rng)
+
+
+def numbers_label_overflow(rng):
+    """256 bars kept open from row 0, so the new region after LABELS - 3 live ones has no label."""
     grid = kind_grid(32, 512)
     for x in range(0, 512, 2):
         for y in range(32):
             put(grid, y, x, ("plain", "mclip", "lclip")[(x // 2 + y) % 3])
-    case.add_two_pass(config, recipe_quads(grid, config, rng))
+    return grid
 
-    # creation numbers: 32 isolated specks in every row, each live for three rows,
-    # so at most 96 labels are live and the 3,073rd region finds no creation number
-    config = sized(SHAPE_CONFIG, 512, 200)
-    grid = kind_grid(100, 256)
-    for y in range(100):
+
+def numbers_specks(rows):
+    """32 isolated specks in every row, each live for three rows, so at most 96 labels are live."""
+    grid = kind_grid(rows, 256)
+    for y in range(rows):
         for x in range(4 * (y % 2), 256, 8):
-            put(grid, y, x, ("plain", "sdark", "ldark", "lclip")[(x + y) % 4])
-    case.add_two_pass(config, recipe_quads(grid, config, rng))
+            put(grid, y, x, ("plain", "sdark", "mclip", "lclip")[(x // 8 + y) % 4])
+    return grid
+
+
+def numbers_every_tile(rng, tile_rows, tile_columns):
+    """A region of its own as the first flagged quad of every tile, then a second region lower in
+    the tile, both kept one quad clear of the tile's edges so that no region reaches two tiles."""
+    grid = kind_grid(32 * tile_rows, 32 * tile_columns)
+    sources = list(SOURCE_KINDS)
+    for ty in range(tile_rows):
+        for tx in range(tile_columns):
+            y, x = 32 * ty, 32 * tx
+            top = int(rng.integers(0, 14))
+            height, width = int(rng.integers(1, 4)), int(rng.integers(2, 5))
+            left = int(rng.integers(1, 31 - width))
+            blob(grid, range(y + top, y + top + height), range(x + left, x + left + width),
+                 sources[(tx + 2 * ty) % 3], rng)
+            top2 = top + height + 1 + int(rng.integers(0, 12))
+            height2, width2 = int(rng.integers(2, 31 - top2)) if top2 < 29 else 1, int(rng.integers(2, 20))
+            left2 = int(rng.integers(1, 31 - width2))
+            blob(grid, range(y + top2, min(y + top2 + height2, y + 31)), range(x + left2, x + left2 + width2),
+                 sources[(tx + 2 * ty + 1) % 3], rng)
+    return grid
+
+
+def numbers_tile_starts(rng):
+    """Number requests at tile row boundaries, in stream order with merges and closes.
+
+    Tile row 0: specks Q1 (number 0), Q2 (none) and P (number 1) close at one row end. Row 32: a tile's
+    first quad at a merge of two roots, with neither, one or both numbered. Row 64: row 62's specks
+    close as the row starts, quad (3, 64) is tile (0, 2)'s first, and two bars enter tiles (5, 2)
+    and (7, 2) from above, one numbered and one not. Row 96: stripes in columns 222, 224 and 226 are
+    joined, two merges and two requests in four quads. Rows 127 and 159, the last rows of tile rows 3
+    and 4: requests behind the closes of the specks two rows up.
+    """
+    grid = kind_grid(160, 256)
+
+    # tile row 0: closes of numbered and numberless specks in one row
+    blob(grid, [0], [2], "short", rng)
+    blob(grid, [0], [6], "medium", rng)
+    blob(grid, [0], [34], "short", rng)
+    blob(grid, [0], [10], "medium", rng)
+    blob(grid, [0], [38], "medium", rng)
+
+    # row 32: neither root numbered (tile 1, whose first region is P), one (tile 3), both (tiles 4 and 5)
+    for left, right, sources in ((40, 42, ("long", "short")), (100, 102, ("short", "medium")),
+                                 (158, 160, ("medium", "short"))):
+        blob(grid, range(27, 32), [left], sources[0], rng)
+        blob(grid, range(28, 32), [right], sources[1], rng)
+        put(grid, 32, left + 1, "plain")
+        put(grid, 33, left + 2, "mclip")
+
+    # row 64: closes of row 62's specks as tile (0, 2)'s first quad arrives
+    for x in range(8, 150, 2):
+        put(grid, 62, x, ("plain", "mclip", "lclip")[x % 3])
+    put(grid, 64, 3, "mclip")
+    put(grid, 65, 4, "plain")
+
+    # bars into tile row 2: column 162 has no number above (tile (5, 1) starts with another
+    # region), column 230 is tile (7, 1)'s first region
+    blob(grid, range(50, 72), [162], "short", rng)
+    blob(grid, range(56, 70), [230], "long", rng)
+
+    # row 96: stripes joined across the boundary of tile columns 6 and 7
+    blob(grid, range(80, 96), [222], "short", rng)
+    blob(grid, range(82, 96), [224], "medium", rng)
+    blob(grid, range(84, 96), [226], "long", rng)
+    blob(grid, [96], range(222, 227), "medium", rng)
+
+    # last rows of tile rows 3 and 4: requests early in the row, behind the closes of the specks
+    for y in (127, 159):
+        for x in range(64, 220, 2):
+            put(grid, y - 2, x, ("mclip", "plain", "lclip", "sdark")[x % 4])
+        blob(grid, [y], [2, 3], "long", rng)
+        blob(grid, [y], [33], "short", rng)
+    return grid
+
+
+def case_numbers():
+    case = Case("numbers")
+    rng = np.random.default_rng(30)
+
+    config = sized(SHAPE_CONFIG, 1024, 64)
+    case.add_two_pass(config, recipe_quads(numbers_label_overflow(rng), config, rng))
+
+    config = sized(SHAPE_CONFIG, 512, 264)
+    case.add_two_pass(config, recipe_quads(numbers_specks(132), config, rng, jitter=0))
+
+    config = sized(SHAPE_CONFIG, 4096, 128)
+    case.add_two_pass(config, recipe_quads(numbers_every_tile(rng, 2, 64), config, rng, jitter=0))
+
+    config = sized(SHAPE_CONFIG, 512, 320)
+    case.add_two_pass(config, recipe_quads(numbers_tile_starts(rng), config, rng))
     return case
 
 
@@ -686,9 +799,32 @@ def case_comb_region():
     return case
 
 
-BENCH_CASES = [case_workload, case_shapes, case_overflow, case_frames, case_small, case_errors, case_limits,
+def case_specks_frame():
+    """40 isolated specks in every second row, 30,720 regions with at most 80 labels live."""
+    case = Case("specks_frame")
+    config = sized(SHAPE_CONFIG, 4096, 3072)
+    grid = kind_grid(1536, 2048)
+    names = ["mclip", "plain", "lclip", "sdark", "mdark", "mclip_ldark"]
+    for y in range(0, 1536, 2):
+        columns = (np.arange(40) * 51 + 7 * (y // 2)) % 2040
+        for k, x in enumerate(columns):
+            put(grid, y, int(x), names[(k + y // 2) % len(names)])
+    case.add_two_pass(config, recipe_quads(grid, config, np.random.default_rng(120), jitter=0))
+    return case
+
+
+def case_every_number():
+    """A different first region in each of the 3,072 tiles, so every creation number is used."""
+    case = Case("every_number")
+    config = sized(SHAPE_CONFIG, 4096, 3072)
+    rng = np.random.default_rng(130)
+    case.add_two_pass(config, recipe_quads(numbers_every_tile(rng, 48, 64), config, rng))
+    return case
+
+
+BENCH_CASES = [case_workload, case_shapes, case_numbers, case_frames, case_small, case_errors, case_limits,
                case_tall]
-LARGE_CASES = [case_full_frame, case_review_region, case_comb_region]
+LARGE_CASES = [case_full_frame, case_review_region, case_comb_region, case_specks_frame, case_every_number]
 
 
 def main():

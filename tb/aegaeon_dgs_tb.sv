@@ -10,7 +10,8 @@ module aegaeon_dgs_tb;
   logic [83:0]  out_mem    [MAX_QUADS];   // {2'b0, sof, eol, data}
   logic [63:0]  frame_mem  [MAX_FRAMES];  // {input quads, output quads}
   logic [39:0]  regs_mem   [MAX_FRAMES * 32];
-  logic [95:0]  status_mem [MAX_FRAMES];  // {STATUS & 32'h0003_0000, CAUSES, REGIONS}
+  logic [127:0] status_mem [MAX_FRAMES];  // {STATUS & 32'h0003_0000, CAUSES, NUMBERS, REGIONS}
+  logic [127:0] mask_mem   [MAX_FRAMES];  // status bits that the frame defines
 
   int frame_count;
   int in_start  [MAX_FRAMES + 1];
@@ -34,7 +35,8 @@ module aegaeon_dgs_tb;
   localparam logic [7:0]  REG_STATUS      = 8'h20;
   localparam logic [7:0]  REG_CAUSES      = 8'h21;
   localparam logic [7:0]  REG_CAUSE_COUNT = 8'h22;
-  localparam logic [7:0]  REG_REGIONS     = 8'h29;
+  localparam logic [7:0]  REG_NUMBERS     = 8'h29;
+  localparam logic [7:0]  REG_REGIONS     = 8'h2A;
   localparam logic [31:0] ID_VALUE        = 32'h4447_5301;
 
   localparam int REPLY_EXECUTED = 1;
@@ -526,7 +528,8 @@ module aegaeon_dgs_tb;
     if (address == REG_STATUS)                         return 32'h0003_FFFF;
     if (address == REG_CAUSES)                         return 32'h7F;
     if (address >= 8'h22 && address <= 8'h28)          return 32'hFFFF;
-    if (address == REG_REGIONS)                        return 32'h00FF_0FFF;
+    if (address == REG_NUMBERS)                        return 32'h00FF_0FFF;
+    if (address == REG_REGIONS)                        return 32'h000F_FFFF;
     return 32'h0;
   endfunction
 
@@ -915,11 +918,12 @@ module aegaeon_dgs_tb;
     end
   endtask
 
-  task automatic read_status(output logic [31:0] status, output logic [31:0] causes, output logic [31:0] regions,
-                             input int channel = 0);
+  task automatic read_status(output logic [31:0] status, output logic [31:0] causes, output logic [31:0] numbers,
+                             output logic [31:0] regions, input int channel = 0);
     logic [31:0] again;
     reg_read(REG_STATUS, status, channel);
     reg_read(REG_CAUSES, causes, channel);
+    reg_read(REG_NUMBERS, numbers, channel);
     reg_read(REG_REGIONS, regions, channel);
     reg_read(REG_STATUS, again, channel);
     if (again[15:0] != status[15:0])
@@ -934,23 +938,27 @@ module aegaeon_dgs_tb;
   endfunction
 
   task automatic check_status_exact(int frame, int count, string what, int channel = 0);
-    logic [31:0] status, causes, regions;
-    logic [95:0] seen;
+    logic [31:0]  status, causes, numbers, regions;
+    logic [127:0] seen;
+    logic [127:0] expected;
+    logic [127:0] mask;
     // Polling can start with the frame's first quad, so the limit grows with the frame.
     wait_frames_ended(count, 20000 + (in_start[frame + 1] - in_start[frame]) / 2, what, channel);
-    read_status(status, causes, regions, channel);
-    seen = {status & 32'h0003_0000, causes, regions};
-    if (seen != status_mem[frame])
-      fail($sformatf("%0s: status of frame %0d: expected STATUS[17:16] %0d CAUSES %02h REGIONS %08h, seen %0d %02h %08h",
-                     what, frame, status_mem[frame][81:80], status_mem[frame][63:32], status_mem[frame][31:0],
-                     status[17:16], causes, regions));
+    read_status(status, causes, numbers, regions, channel);
+    seen     = {status & 32'h0003_0000, causes, numbers, regions};
+    expected = status_mem[frame];
+    mask     = mask_mem[frame];
+    if (((seen ^ expected) & mask) != '0)
+      fail($sformatf("%0s: status of frame %0d: expected STATUS[17:16] %0d CAUSES %02h NUMBERS %08h REGIONS %08h, seen %0d %02h %08h %08h (compared bits %032h)",
+                     what, frame, expected[113:112], expected[95:64], expected[63:32], expected[31:0],
+                     status[17:16], causes, numbers, regions, mask));
     add_causes(causes[6:0]);
   endtask
 
   task automatic check_status_causes(int count, logic [6:0] must, logic [6:0] must_not, string what);
-    logic [31:0] status, causes, regions;
+    logic [31:0] status, causes, numbers, regions;
     wait_frames_ended(count, 20000, what);
-    read_status(status, causes, regions);
+    read_status(status, causes, numbers, regions);
     if ((causes[6:0] & must) != must || (causes[6:0] & must_not) != 0 || status[16] != (causes[6:0] != 0) ||
         causes[31:7] != 0)
       fail($sformatf("%0s: CAUSES %02h (STATUS fallback %0b), expected causes %02h set and %02h clear",
@@ -974,8 +982,10 @@ module aegaeon_dgs_tb;
   task automatic load_case(string name);
     string directory;
     directory = {"tests/cases/", name, "/"};
-    for (int f = 0; f < MAX_FRAMES; f++)
+    for (int f = 0; f < MAX_FRAMES; f++) begin
       frame_mem[f] = '1;
+      mask_mem[f]  = '0;
+    end
     for (int i = 0; i < MAX_FRAMES * 32; i++)
       regs_mem[i] = {8'hFF, 32'h0};
     $readmemh({directory, "frames.hex"}, frame_mem);
@@ -983,6 +993,7 @@ module aegaeon_dgs_tb;
     $readmemh({directory, "in.hex"}, in_mem);
     $readmemh({directory, "out.hex"}, out_mem);
     $readmemh({directory, "status.hex"}, status_mem);
+    $readmemh({directory, "mask.hex"}, mask_mem);
     frame_count  = 0;
     in_start[0]  = 0;
     out_start[0] = 0;
@@ -999,6 +1010,12 @@ module aegaeon_dgs_tb;
       fail($sformatf("case %0s has no frames", name));
       $finish;
     end
+    // Every frame compares its STATUS bits at least, so a zero mask means a missing or short mask.hex.
+    for (int f = 0; f < frame_count; f++)
+      if (mask_mem[f] == '0) begin
+        fail($sformatf("case %0s: mask.hex has no line for frame %0d", name, f));
+        $finish;
+      end
     note($sformatf("case %0s: %0d frames, %0d input and %0d output quads", name, frame_count,
                    in_start[frame_count], out_start[frame_count]));
   endtask
@@ -1814,7 +1831,7 @@ module aegaeon_dgs_tb;
     case (test_name)
       "workload": begin case_name = "workload"; track_latency = 1; end
       "shapes":   begin case_name = "shapes";   gap_percent = 5;  stall_percent = 10; end
-      "overflow": begin case_name = "overflow"; stall_percent = 5; end
+      "numbers":  begin case_name = "numbers";  stall_percent = 5; end
       "frames":   begin case_name = "frames";   stall_percent = 50; end
       "small":    begin case_name = "small";    gap_percent = 20; stall_percent = 30; end
       "errors":   begin case_name = "errors";   gap_percent = 10; stall_percent = 20; end

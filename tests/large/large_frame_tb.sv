@@ -13,7 +13,8 @@ module large_frame_tb;
   localparam logic [7:0]  REG_WIDTH   = 8'h02;
   localparam logic [7:0]  REG_STATUS  = 8'h20;
   localparam logic [7:0]  REG_CAUSES  = 8'h21;
-  localparam logic [7:0]  REG_REGIONS = 8'h29;
+  localparam logic [7:0]  REG_NUMBERS = 8'h29;
+  localparam logic [7:0]  REG_REGIONS = 8'h2A;
   localparam logic [31:0] ID_VALUE    = 32'h4447_5301;
 
   // CLOCKS AND RESETS
@@ -273,8 +274,8 @@ module large_frame_tb;
     end
   endtask
 
-  task automatic check_status(int frame, int frames_ended, logic [95:0] expected);
-    logic [31:0] status, causes, regions;
+  task automatic check_status(int frame, int frames_ended, logic [127:0] expected, logic [127:0] mask);
+    logic [31:0] status, causes, numbers, regions;
     for (int i = 0; i < 100; i++) begin
       reg_read(REG_STATUS, status);
       if (status[15:0] == 16'(frames_ended))
@@ -285,19 +286,22 @@ module large_frame_tb;
       return;
     end
     reg_read(REG_CAUSES, causes);
+    reg_read(REG_NUMBERS, numbers);
     reg_read(REG_REGIONS, regions);
-    $display("frame %0d status: STATUS[17:16] %0d CAUSES %02h REGIONS %0d, peak labels %0d", frame, status[17:16],
-             causes, regions[11:0], regions[23:16]);
-    if ({status & 32'h0003_0000, causes, regions} != expected)
-      fail($sformatf("frame %0d: expected STATUS[17:16] %0d CAUSES %02h REGIONS %08h, seen %0d %02h %08h", frame,
-                     expected[81:80], expected[63:32], expected[31:0], status[17:16], causes, regions));
+    $display("frame %0d status: STATUS[17:16] %0d CAUSES %02h NUMBERS %0d, peak labels %0d, REGIONS %0d", frame,
+             status[17:16], causes, numbers[11:0], numbers[23:16], regions[19:0]);
+    if ((({status & 32'h0003_0000, causes, numbers, regions}) ^ expected) & mask)
+      fail($sformatf("frame %0d: expected STATUS[17:16] %0d CAUSES %02h NUMBERS %08h REGIONS %08h, seen %0d %02h %08h %08h",
+                     frame, expected[113:112], expected[95:64], expected[63:32], expected[31:0], status[17:16],
+                     causes, numbers, regions));
   endtask
 
   // MAIN
   initial begin
-    int          frames_file, status_file;
-    logic [63:0] counts;
-    logic [95:0] expected_status;
+    int           frames_file, status_file, mask_file;
+    logic [63:0]  counts;
+    logic [127:0] expected_status;
+    logic [127:0] status_mask;
     logic [31:0] id;
     longint      frame_start;
     int          frame;
@@ -311,6 +315,7 @@ module large_frame_tb;
     frames_file = open_case_file("frames.hex");
     regs_file   = open_case_file("regs.hex");
     status_file = open_case_file("status.hex");
+    mask_file   = open_case_file("mask.hex");
     in_file     = open_case_file("in.hex");
     out_file    = open_case_file("out.hex");
 
@@ -332,6 +337,10 @@ module large_frame_tb;
       program_frame();
       if ($fscanf(status_file, "%h\n", expected_status) != 1)
         fail("status.hex has fewer lines than frames.hex");
+      if ($fscanf(mask_file, "%h\n", status_mask) != 1) begin
+        fail("mask.hex has fewer lines than frames.hex");
+        status_mask = '1;
+      end
       frame_mismatches = mismatches;
       sink_taken  = 0;
       frame_start = pix_cycle;
@@ -339,7 +348,7 @@ module large_frame_tb;
       sink_left   = int'(counts[31:0]);
       source_left = int'(counts[63:32]);
       wait_stream($sformatf("frame %0d", frame));
-      check_status(frame, frame + 1, expected_status);
+      check_status(frame, frame + 1, expected_status, status_mask);
       $display("frame %0d: %0d x %0d pixels, %0d quads in, %0d out, %0d mismatched", frame, frame_width,
                2 * counts[31:0] / (frame_width / 2), counts[63:32], sink_taken, mismatches - frame_mismatches);
       $display("frame %0d: pass one %0d cycles, pass two %0d cycles, %0d cycles from commit to status", frame,
