@@ -481,6 +481,23 @@ def numbers_tile_starts(rng):
     return grid
 
 
+def numbers_scored_closes(rng):
+    """30 numbered specks, the first regions of their tiles, and 60 numberless ones close at the end of row 30,
+    so row 31, the last of tile row 0, starts with 90 closes of which a third are scored. Tiles (0, 0) and
+    (0, 16) request numbers in row 31 behind them. Tile row 1 holds regions of other sources under them."""
+    grid = kind_grid(64, 1024)
+    for t in range(1, 32):
+        if t == 16:
+            continue
+        blob(grid, [29], [32 * t + 2], ("short", "medium")[t % 2], rng)
+        blob(grid, [29], [32 * t + 6], ("medium", "short")[t % 2], rng)
+        blob(grid, [29], [32 * t + 10], ("medium", "short")[t % 2], rng)
+    for x in (20, 532):
+        blob(grid, [31], [x, x + 1], "long", rng)
+        blob(grid, range(40, 44), range(x - 8, x + 8), "short", rng)
+    return grid
+
+
 def case_numbers():
     case = Case("numbers")
     rng = np.random.default_rng(30)
@@ -496,6 +513,9 @@ def case_numbers():
 
     config = sized(SHAPE_CONFIG, 512, 320)
     case.add_two_pass(config, recipe_quads(numbers_tile_starts(rng), config, rng))
+
+    config = sized(SHAPE_CONFIG, 2048, 128)
+    case.add_two_pass(config, recipe_quads(numbers_scored_closes(rng), config, rng))
     return case
 
 
