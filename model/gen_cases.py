@@ -544,6 +544,7 @@ def case_small():
         config = sized(SCENE_CONFIG, width, height)
         rng = np.random.default_rng(50 + index)
         case.add_two_pass(config, scene_quads(config, rng, frame_index=index, blobs=3, edge_blob=True))
+
     return case
 
 
@@ -719,6 +720,15 @@ def limits_merge_lookups(rng):
     return grid
 
 
+def limits_request_pair(rng, delay, column):
+    """Tile (0, 2)'s region in rows 10 and 11, then tile (0, 0)'s first quad delay rows later in the given column,
+    so the second request follows the first by a set number of cycles."""
+    grid = kind_grid(32, 256)
+    blob(grid, range(10, 12), range(84, 87), "medium", rng)
+    blob(grid, range(10 + delay, 12 + delay), [column, column + 1], "long", rng)
+    return grid
+
+
 def case_limits():
     case = Case("limits")
     rng = np.random.default_rng(100)
@@ -735,6 +745,12 @@ def case_limits():
 
     config = sized(SHAPE_CONFIG, 512, 64)
     case.add_two_pass(config, recipe_quads(limits_merge_lookups(rng), config, rng))
+
+    # request pairs, each after a frame without flagged quads
+    for delay in range(1, 7):
+        for column in (0, 1):
+            case.add_two_pass(config, recipe_quads(kind_grid(32, 256), config, rng))
+            case.add_two_pass(config, recipe_quads(limits_request_pair(rng, delay, column), config, rng))
     return case
 
 
