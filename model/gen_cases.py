@@ -733,6 +733,11 @@ def case_limits():
     case = Case("limits")
     rng = np.random.default_rng(100)
 
+    # two requests three rows apart as the first frame after reset, a stall seen at full size
+    config = sized(SHAPE_CONFIG, 512, 64)
+    case.add_two_pass(config, recipe_quads(limits_request_pair(np.random.default_rng(105), 3, 1), config,
+                                           np.random.default_rng(106)))
+
     config = sized(SCENE_CONFIG, 512, 64, gain_short=1337, gain_long=701, clip_level=4000, dark_level=64,
                    thresholds=tuple(200 + 37 * band for band in range(16)))
     case.add_two_pass(config, limits_thresholds(config, rng))
