@@ -720,6 +720,38 @@ def limits_merge_lookups(rng):
     return grid
 
 
+def limits_merged_labels_freed():
+    """124 specks joined by one row, so every label but two is merged away, then 125 bars open at once, the most
+    that LABELS = 128 allows. A merged-away label that is never freed makes the last bar fall back (cause 0)."""
+    grid = kind_grid(32, 256)
+    for x in range(0, 248, 2):
+        put(grid, 0, x, "mclip")
+    for x in range(0, 248):
+        put(grid, 1, x, "plain")
+    for x in range(0, 250, 2):
+        for y in range(6, 20):
+            put(grid, y, x, ("plain", "lclip", "mclip")[(x // 2 + y) % 3])
+    return grid
+
+
+def limits_long_runs():
+    """Two blocks whose row runs carry 100 medium-clipped and 100 short-dark quads, above 64, in one row each, and
+    every other count in runs below 64. The source of each turns on the long run's count."""
+    grid = kind_grid(32, 256)
+    for left, long_kind, short_kind in ((10, "mclip", "sdark"), (140, "sdark", "mclip")):
+        for y in range(4, 14):
+            for x in range(left, left + 110):
+                put(grid, y, x, "plain")
+        for x in range(left, left + 100):
+            put(grid, 4, x, long_kind)
+        for y in range(5, 14):
+            for k in range(8):
+                put(grid, y, left + 3 * k, short_kind)
+            for k in range(22):
+                put(grid, y, left + 30 + 3 * k, "ldark")
+    return grid
+
+
 def limits_request_pair(rng, delay, column):
     """Tile (0, 2)'s region in rows 10 and 11, then tile (0, 0)'s first quad delay rows later in the given column,
     so the second request follows the first by a set number of cycles."""
@@ -750,6 +782,9 @@ def case_limits():
 
     config = sized(SHAPE_CONFIG, 512, 64)
     case.add_two_pass(config, recipe_quads(limits_merge_lookups(rng), config, rng))
+
+    case.add_two_pass(config, recipe_quads(limits_merged_labels_freed(), config, rng))
+    case.add_two_pass(config, recipe_quads(limits_long_runs(), config, rng))
 
     # request pairs, each after a frame without flagged quads
     for delay in range(1, 7):
