@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice from the requirements and the plan alone, by working concrete cases through it. The first
-review (R1 to R8) came before any design work, the second (S1 to S5) after the specification was written. Each row gives
-the failing case as found, the fix now in the specification, and the test or run that covers it. The bench runs are
+review (R1 to R8) came before any design work, the second (S1 to S5) after the specification was written. Revision 1.1
+had a review of its own (N1 to N4, below). Each row gives the failing case as found, the fix now in the specification,
+and the test or run that covers it. The bench runs are
 named as in design.json (``test=NAME``). A row whose cover is marked open has no passing test yet.
 
 .. list-table::
@@ -95,5 +96,58 @@ named as in design.json (``test=NAME``). A row whose cover is marked open has no
      - 3,073 isolated noise specks in a frame use up the creation numbers, and the whole frame falls back although only
        a few labels are ever live.
      - major
-     - None yet: creation numbers are not reused, and a frame that needs more than 3,072 falls back with cause 1.
-     - ``test=overflow`` shows the fallback (open: listed in signoff/pending)
+     - Revision 1.1 numbers a region only when it first becomes a tile's region, so a frame uses at most one number
+       a tile, 3,072 in all, and cause 1 is never set.
+     - open
+
+Revision 1.1 review
+-------------------
+
+Revision 1.1 takes creation numbers on demand (plan, Creation numbers), which fixes S5. It was reviewed from the
+requirements, the plan and the 1.0 specification and RTL, in the same way as the plan. The counting bound (one request
+a tile and none a merge, so at most 3,072 numbers) and the one-pass link sweep held. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Quad (162, 64) is the first flagged quad of tile (5, 2), as whenever a region enters a tile from the tile row
+       above. Its number is answered into the running state, then the segment's state write, which starts from zero
+       in a tile row's first quad row, clears it, and the final entry has coverage but no number. An answer that comes
+       after the final entry is written, or in row 32, lands on tile (0, 1), because only the column came back. Pass
+       two blends wrongly and no cause is set.
+     - critical
+     - The answer carries the tile column and the tile row's parity. The tile builder keeps the running state of two
+       tile rows, no segment write can clear a number that arrived before it, and a tile row's final entries are
+       written only after every request of that tile row has been answered, the last tile row's while the frame
+       closes.
+     - open
+   * - N2
+     - The closes of row 62's specks go out at the start of row 64 while quad (3, 64) is the first flagged quad of
+       tile (0, 2), so a close and a request meet and the 1.0 queue sets cause 2. Stripes in columns 30, 32 and 34
+       joined in row 64 give two merges and two requests in three cycles.
+     - major
+     - The queue takes a merge and a request in one cycle, merge first. No close is sent in a cycle whose quad could
+       merge or is a tile's first flagged quad, and requests count with merges against the entries kept for merges.
+     - open
+   * - N3
+     - Specks Q1 (number 0), Q2 (no number) and P (number 1) close in one row. The numberless close pushes a score that
+       no creation-table write takes, so P's write takes Q2's score and tile (1, 0) gets the wrong source. After 16
+       such closes the close credits run out and cause 2 follows.
+     - major
+     - A close of a region without a number reads no accumulators, is not scored and retires at its equivalence
+       table read.
+     - open
+   * - N4
+     - Forty specks in every other row of a 4096 x 3072 frame make 30,720 regions with at most 80 labels live. The
+       12-bit count reads 2,048, and the model truncated it alike.
+     - minor
+     - Creation numbers used (NUMBERS, 0x29) and regions created (REGIONS, 0x2A, 20 bits) are separate status
+       fields.
+     - open

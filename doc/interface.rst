@@ -230,8 +230,13 @@ Fallback. A frame falls back when any cause below is set in pass one, when its c
 its pass two has no pass one. Its pass two then applies the nominal merge alone (plan, Function). A row length error
 in pass two applies the nominal merge from that quad to the end of the frame. STATUS reports a frame as fallen back
 whenever any of its causes is set. A frame without a valid configuration (cause 5) runs with the register reset values.
-After a row length error in pass one, the frame's REGIONS figure and causes 0 to 2 are not defined, because the
-labels of the missing quads are not defined.
+After a row length error in pass one, the frame's NUMBERS and REGIONS and its causes 0 to 2 are not defined, because
+the labels of the missing quads are not defined. After cause 2, NUMBERS is not defined, because the queue may have
+dropped number requests. Every other status field is defined in both cases.
+
+The number of regions in a frame does not make it fall back. A frame of many isolated specks, such as noise, falls
+back only when it needs more than LABELS - 3 labels live at once (cause 0), however many regions it creates in all,
+because a frame within 4096 x 3072 uses at most 3,072 creation numbers (plan, Creation numbers).
 
 The sideband error of a frame covers every quad dropped since the previous frame ended. Widths and heights outside
 the ranges above, or odd, give undefined results.
@@ -248,7 +253,8 @@ the ranges above, or odd, give undefined results.
      - a new region needs a label while LABELS - 3 labels are live (plan, Labels)
    * - 1
      - creation numbers exhausted
-     - a frame creates its 3,073rd region
+     - never, since a frame within the maximum size needs at most 3,072 numbers. The bit and CAUSE_COUNT1 are kept
+       and read 0
    * - 2
      - engine overflow
      - the merge and close queue is full, or a row's merges and closes are not done by the end of the next row
@@ -380,17 +386,22 @@ domain through a commit. Unused addresses read 0 and ignore writes. Unused bits 
      - 0
      - bits 15:0, frames that had cause 0 to 6, saturating at 65,535
    * - 0x29
+     - NUMBERS
+     - RO
+     - 0
+     - bits 11:0 creation numbers used by the last frame, bits 23:16 most labels live at once (saturating at 255)
+   * - 0x2A
      - REGIONS
      - RO
      - 0
-     - bits 11:0 regions created in the last frame, bits 23:16 most labels live at once (saturating at 255)
+     - bits 19:0 regions created in the last frame
 
 The register set written at 0x02 to 0x1F is the staging set. Writing CONTROL bit 0 while busy reads 0 copies the
 staging set into the committed set and starts its transfer to the pixel domain. A commit while busy is 1 is ignored,
 so software must poll busy first. The committed set changes only by a commit and is held stable during every transfer.
 The pixel domain keeps the last set that it received and takes it for a frame at the first quad of pass one. Both
-passes of a frame use that set, even if a new set arrives during the frame. STATUS, CAUSES, CAUSE_COUNT and REGIONS
-are updated once at the end of every frame, including frames that end early, in the ring domain, at most 20 ring
+passes of a frame use that set, even if a new set arrives during the frame. STATUS, CAUSES, CAUSE_COUNT, NUMBERS and
+REGIONS are updated once at the end of every frame, including frames that end early, in the ring domain, at most 20 ring
 cycles after the frame ends.
 
 Where two requests meet on one resource:
@@ -443,5 +454,5 @@ after ``rst_ring_n`` rises is executed.
 A commit of a width or height outside its range, or odd, makes the committed set invalid: the pixel domain then
 treats frames as having no valid configuration (cause 5). A pass two with no pass one is held in the input register,
 with ``pix_in_ready`` low for a few cycles, until the apply unit has fetched its first tile weights, and takes the
-configuration held at its first quad. Its causes 0 to 2 and REGIONS are not reported. STATUS bits 15:0 count frames
+configuration held at its first quad. Its causes 0 to 2, NUMBERS and REGIONS are not reported. STATUS bits 15:0 count frames
 ended, wrapping at 65,536.
