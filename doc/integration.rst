@@ -10,6 +10,40 @@ Measured figures come from run release-1.0 (runs/release_1_0.rst), which rebuilt
 checkout; its databases and figures equal those of the earlier runs clean-01 (865 MHz) and eco-900-01 (900 MHz).
 Each table names its run once, in a column heading or in its title.
 
+Revision 1.1
+------------
+
+Revision 1.1 changes how the block numbers regions, and with it two status registers. Release 1.0 gave every region a
+creation number, so a frame that created a 3,073rd region fell back to the nominal merge (cause 1) however few labels
+were live. Revision 1.1 numbers a region only when it becomes a tile's region, so a frame within 4096 x 3072 never
+runs out of numbers. A frame of many isolated specks, such as noise, now falls back only when it needs more labels live
+at once than the block has (cause 0). By the specification, every frame that release 1.0 served without cause 1 gives
+the same output in 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - register
+     - release 1.0
+     - revision 1.1
+   * - 0x29
+     - REGIONS: bits 11:0 regions created, bits 23:16 most labels live at once
+     - NUMBERS: bits 11:0 creation numbers used, at most 3,072, bits 23:16 most labels live at once
+   * - 0x2A
+     - unused, reads 0
+     - REGIONS: bits 19:0 regions created, up to 786,432
+   * - 0x21 bit 1, 0x23
+     - cause 1 and its frame count
+     - kept, always read 0
+
+Software that reads the region count must move from 0x29 to 0x2A. NUMBERS keeps the old layout, but it counts only
+the regions that some tile names, so it is at most the region count. After cause 2 (engine overflow) NUMBERS is not
+defined. The ports, the pins, the ring protocol and every other register are unchanged (doc/interface.rst).
+
+Revision 1.1 is laid out again from its own RTL. The figures in this note are those of release 1.0 until that layout's
+run replaces them.
+
 Placement in the ISP
 --------------------
 
@@ -511,8 +545,9 @@ the test clock cannot be raised much above 100 MHz, nor the 4 ns budget widened,
 Open items and estimates
 ------------------------
 
-* Review S5 is open (``signoff/pending``, doc/design_review.rst). Creation numbers are not reused, so a frame that
-  creates a 3,073rd region falls back with cause 1 however few labels are live.
+* Review S5 is open for the release-1.0 databases (``signoff/pending``, doc/design_review.rst). Their creation
+  numbers are not reused, so a frame that creates a 3,073rd region falls back with cause 1 however few labels are live.
+  Revision 1.1 removes this by design.
 * The cell count, 110,110 after synthesis at LABELS = 128, is over the plan's estimate of about 50,000
   (``signoff/pending``).
 * DRC has been judged in 394 of the die's 435 windows (90.6%) on each revision, with 0 judged markers
