@@ -5,7 +5,8 @@ The plan was reviewed twice from the requirements and the plan alone, by working
 review (R1 to R8) came before any design work, the second (S1 to S5) after the specification was written. Revision 1.1
 had a review of its own (N1 to N4, below). Each row gives the failing case as found, the fix now in the specification,
 and the test or run that covers it. The bench runs are
-named as in design.json (``test=NAME``). A row whose cover is marked open has no passing test yet.
+named as in design.json (``test=NAME``). A row whose cover is marked open has no passing test yet, and the tests
+of revision 1.1 (S5 and N1 to N4) have no recorded result yet.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +99,8 @@ named as in design.json (``test=NAME``). A row whose cover is marked open has no
      - major
      - Revision 1.1 numbers a region only when it first becomes a tile's region, so a frame uses at most one number
        a tile, 3,072 in all, and cause 1 is never set.
-     - open
+     - ``test=numbers``: 4,224 isolated specks without fallback. Project test ``make test-large``, case specks_frame:
+       30,720 regions, every output quad against the model
 
 Revision 1.1 review
 -------------------
@@ -127,7 +129,8 @@ a tile and none a merge, so at most 3,072 numbers) and the one-pass link sweep h
        tile rows, no segment write can clear a number that arrived before it, and a tile row's final entries are
        written only after every request of that tile row has been answered, the last tile row's while the frame
        closes.
-     - open
+     - ``test=numbers``: a bar entering a tile from above at quad (162, 64), and requests in the last rows of tile
+       rows 0, 3 and 4 behind closes, with other sources in the tile row below
    * - N2
      - The closes of row 62's specks go out at the start of row 64 while quad (3, 64) is the first flagged quad of
        tile (0, 2), so a close and a request meet and the 1.0 queue sets cause 2. Stripes in columns 30, 32 and 34
@@ -135,7 +138,8 @@ a tile and none a merge, so at most 3,072 numbers) and the one-pass link sweep h
      - major
      - The queue takes a merge and a request in one cycle, merge first. No close is sent in a cycle whose quad could
        merge or is a tile's first flagged quad, and requests count with merges against the entries kept for merges.
-     - open
+     - ``test=numbers``: the closes of row 62's specks against a request at quad (3, 64), and a request, a merge, a
+       request and a merge in consecutive quads of row 96
    * - N3
      - Specks Q1 (number 0), Q2 (no number) and P (number 1) close in one row. The numberless close pushes a score that
        no creation-table write takes, so P's write takes Q2's score and tile (1, 0) gets the wrong source. After 16
@@ -143,11 +147,12 @@ a tile and none a merge, so at most 3,072 numbers) and the one-pass link sweep h
      - major
      - A close of a region without a number reads no accumulators, is not scored and retires at its equivalence
        table read.
-     - open
+     - ``test=numbers``: specks Q1, Q2 and P closing at one row end, and more than 16 numberless closes at every row end
+       of the specks frame
    * - N4
      - Forty specks in every other row of a 4096 x 3072 frame make 30,720 regions with at most 80 labels live. The
        12-bit count reads 2,048, and the model truncated it alike.
      - minor
      - Creation numbers used (NUMBERS, 0x29) and regions created (REGIONS, 0x2A, 20 bits) are separate status
        fields.
-     - open
+     - ``test=numbers``: REGIONS of 4,224 read back. Project test ``make test-large``, case specks_frame: 30,720

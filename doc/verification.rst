@@ -2,9 +2,11 @@ Verification
 ============
 
 The top-level bench (tb/aegaeon_dgs_tb.sv) drives the block only through its ports and compares every output quad
-and every frame's status with the reference model's results, which model/gen_cases.py writes into tests/cases/. The
-model (model/dgs_model.py) follows the plan's Function section and the interface's frame protocol, and
-model/test_model.py checks it on 14 hand-computed results. The bench checks protocol rules as it goes: no port
+and every frame's status with the reference model's results, which model/gen_cases.py writes into tests/cases/. A
+status field that the interface leaves undefined for a frame (NUMBERS after cause 2, for example) is masked out of
+that frame's comparison (tests/cases/README.rst). The model (model/dgs_model.py) follows the plan's Function section
+and the interface's frame protocol, and model/test_model.py checks it on 20 hand-computed results, six of them on the
+numbering of regions. The bench checks protocol rules as it goes: no port
 accepts a transfer in reset, ``hdr_out_valid`` and its data hold until taken, and every word leaving the ring is a
 well-formed packet (a downstream node model).
 
@@ -80,8 +82,14 @@ Runs
    * - shapes
      - stripes joined into a chain in one row, a comb of 64 bars, staircases, diagonal contacts, label reuse, and
        128 specks in a 256-quad row joined and then closed (review R1, S3)
-   * - overflow
-     - labels exhausted (cause 0) and creation numbers exhausted (cause 1), with fallback output (review S5)
+   * - numbers
+     - labels exhausted (cause 0) with fallback output, 4,224 isolated specks with at most 96 labels live and no
+       fallback, read back through NUMBERS and a REGIONS above 4,095, a different first region in each of 128 tiles,
+       and number requests placed against the queue traffic around them: a tile's first quad at a merge with neither,
+       one or both regions numbered, two requests and two merges in consecutive quads, closes going out as a tile row
+       starts, a bar entering a tile from the tile row
+       above, numbered and numberless closes at one row end, more than 16 numberless closes in a row, and requests in
+       a tile row's last row behind closes (review S5, N1 to N4)
    * - frames
      - back-to-back frames with different settings, the next ``sof`` in the cycle after the last pass-two quad,
        back-pressure across the boundary (review R3)
@@ -99,19 +107,25 @@ Runs
      - every packet kind, a ring reset in each cycle of a packet, lone headers and data words, bubbles, reset values
        of every register (review R2)
    * - limits
-     - sums near the threshold, two waves of bars reaching the same label peak, creation numbers past 1,024, merges
-       across a tile boundary
+     - sums near the threshold, two waves of bars reaching the same label peak, 1,672 regions of which 14 take a
+       creation number, merges across a tile boundary with the tile's number request 1 to 4 quads later
    * - tall
      - one 512 x 1088 frame of 17 tile rows, with regions on both sides of the boundary between tile rows 15 and 16
        and every source and a range of coverages in tile row 16, which the second tile map bank holds
    * - testmode
      - ``test_mode`` = 1: resets act without the synchronizer delay
+   * - open
+     - a merge and close queue that overflows with number requests in it, cause 2 and fallback output
+
+``numbers`` replaces release 1.0's ``overflow`` run. Its second frame showed the fallback at a frame's 3,073rd region
+(cause 1, review S5), which revision 1.1 removes by design, and the specks frame of ``numbers`` now runs without
+fallback in its place. The cause 0 frame of ``overflow`` is kept as the first frame of ``numbers``.
 
 Results
 -------
 
 From signoff runs with ``--only lock,design,bench,coverage`` and with ``--only mutants`` on the RTL of commit
-f456a2c:
+f456a2c, release 1.0's runs (revision 1.1 has no recorded results yet):
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +174,7 @@ Each survivor was read against the RTL, and none of them changes an output that 
 Full-size tests
 ---------------
 
-``make test-large`` regenerates three full-size cases from the model into build/large, streams each through its own
+``make test-large`` regenerates five full-size cases from the model into build/large, streams each through its own
 testbench (tests/large/large_frame_tb.sv, ports only) and compares every output quad and the status. Before the runs,
 tests/large/region_leads.py recomputes the totals of every region of 2^17 quads or more and fails if the best score
 leads by 1/1024 of 16 * A or less, where the plan allows the dithered sums to choose differently from the model's exact
@@ -185,6 +199,20 @@ ones. Results on commit cbbf4b4:
      - review S1: one region of 1,573,888 quads built of one-quad runs below its first row, short leads by 20.0%
      - 6,292,584
      - every quad equal
+
+Revision 1.1 adds two cases, which have no recorded result yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - content
+   * - specks_frame
+     - review S5 and N4: 40 isolated specks in every second row of a 4096 x 3072 frame, 30,720 regions with at most
+       80 labels live, 3,072 numbers used and no fallback
+   * - every_number
+     - a region of its own as the first flagged quad of each of the 3,072 tiles and a second region lower in the
+       tile, so every creation number from 0 to 3,071 is used
 
 The full-size runs have no valid gaps or back-pressure, and no case tests the rounding near the 1/1024 limit.
 
