@@ -134,7 +134,7 @@ a tile and none a merge, so at most 3,072 numbers) and the one-pass link sweep h
    * - N2
      - The closes of row 62's specks go out at the start of row 64 while quad (3, 64) is the first flagged quad of
        tile (0, 2), so a close and a request meet and the 1.0 queue sets cause 2. Stripes in columns 30, 32 and 34
-       joined in row 64 give two merges and two requests in three cycles.
+       joined in row 64 give a request, a merge, a request and a merge in four consecutive quads.
      - major
      - The queue takes a merge and a request in one cycle, merge first. No close is sent in a cycle whose quad could
        merge or is a tile's first flagged quad, and requests count with merges against the entries kept for merges.

@@ -454,5 +454,5 @@ after ``rst_ring_n`` rises is executed.
 A commit of a width or height outside its range, or odd, makes the committed set invalid: the pixel domain then
 treats frames as having no valid configuration (cause 5). A pass two with no pass one is held in the input register,
 with ``pix_in_ready`` low for a few cycles, until the apply unit has fetched its first tile weights, and takes the
-configuration held at its first quad. Its causes 0 to 2, NUMBERS and REGIONS are not reported. STATUS bits 15:0 count frames
-ended, wrapping at 65,536.
+configuration held at its first quad. Its causes 0 to 2, NUMBERS and REGIONS are not reported. STATUS bits 15:0 count
+frames ended, wrapping at 65,536.

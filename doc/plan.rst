@@ -66,11 +66,12 @@ right and bottom edges may be partial. For each tile:
 
 * count is the number of flagged quads in it (0 to 1,024);
 * coverage ``v = min(15, (count + 63) >> 6)``, so a tile with any flagged quad has v of at least 1;
-* the tile's region is the region of its first flagged quad in raster order (row by row, left to right inside the
-  tile), and its source ``src`` is that region's source.
+* the tile's region is the region of its first labeled quad in raster order (row by row, left to right inside the
+  tile), and its source ``src`` is that region's source. A labeled quad is a flagged quad that took a label, so a
+  quad refused after cause 0 does not count here.
 
-A region is known in the block by a creation number, and a region that was merged has several. Any creation number of
-a region resolves to the same source, so the tile map's choice between them never shows at the output.
+The tile map names the tile's region by a creation number (Creation numbers below). A region that was merged can have
+several, and each of them resolves to the region's source, so the choice between them never shows at the output.
 
 Tile weights
 ~~~~~~~~~~~~
@@ -114,8 +115,7 @@ Labels
 
 The labeler gives each flagged quad a label, a code from 1 to LABELS-1 (0 marks an unflagged quad), and keeps one
 root label for each open region. A flagged quad whose neighbours left, up-left, up and up-right are all unflagged (or
-outside the frame) starts a new region: it takes a new label and the next creation number, counting from 0 in each
-frame. At most one merge happens at a quad, since two different roots can meet only through the left or up-left side
+outside the frame) starts a new region: it takes a new label and no creation number. At most one merge happens at a quad, since two different roots can meet only through the left or up-left side
 and the up-right side with the up neighbour unflagged.
 
 Label life, stated in the stream's own terms so that the label count never depends on timing:
@@ -127,13 +127,49 @@ Label life, stated in the stream's own terms so that the label count never depen
 
 Labels freed at a row end can be taken from the first quad of the next row. The labels exhausted cause (cause 0) is
 set when a new region would make more than LABELS - 3 labels live at once. The three labels kept back cover the
-prefetch of free labels inside the loop. After cause 0 or cause 1 the frame keeps running but no new region is
-created, and pass two of the frame falls back.
+prefetch of free labels inside the loop. After cause 0 the frame keeps running but no new region is created, and pass
+two of the frame falls back.
 
-Creation numbers run from 0 to 3,071. A frame that needs more sets cause 1.
+Creation numbers
+~~~~~~~~~~~~~~~~
+
+A region takes a creation number only when one is asked for. At the first labeled quad of every tile, the labeler asks
+for a number for that quad's region as it stands after the quad's own merge. Merges and requests are served in stream
+order, a quad's merge before its request:
+
+* A request for a region that has a number leaves it. A region without one takes the next number, counting from 0 in
+  each frame in the order in which requests are served.
+* When two regions merge and both have numbers, the merged region keeps the smaller one and the larger is linked to
+  it. When only one has a number the merged region takes it, and when neither has one it has none.
+
+The numbers are thus a function of the frame alone. A region that closes without a number is named by no tile, and it
+is not scored.
+
+Only a request takes a new number, a merge never does, and a tile makes at most one request. A frame therefore uses
+at most NTX x NTY numbers. With Wq at most 2,048 and Hq at most 1,536, NTX is at most 64 and NTY at most 48, so a
+frame uses at most 3,072 numbers (0 to 3,071), which is the size of the creation table, and a frame within 4096 x 3072
+can never run out of numbers. The counters can't pass that size either, because a commit of a larger size is invalid
+(cause 5), a row ends at x = Wq-1 at the latest and a pass ends after row Hq-1. Cause 1 (creation numbers exhausted)
+is therefore never set.
+
+The status of a frame gives two counts:
+
+* numbers used, the numbers taken by requests, at most 3,072;
+* regions created, the regions that took a label. A region starts at a flagged quad with none of its neighbours left,
+  up-left, up and up-right flagged, so no two starting quads are neighbours and each 2 x 2 block of quads holds at
+  most one. A frame of 2,048 x 1,536 quads thus creates at most 1,024 x 768 = 786,432 regions, a 20-bit count.
 
 Architecture
 ------------
+
+Revision 1.1
+~~~~~~~~~~~~
+
+Release 1.0 gave every new region a creation number at birth, so a frame of more than 3,072 regions fell back however
+few labels were live, a count that isolated noise specks in a full frame easily reach (review S5). Revision 1.1 takes
+numbers on demand, at most one for each tile (Creation numbers above). Its own review added the answer path to the
+tile builder (N1), two queue entries in one cycle (N2), closes without a number (N3) and a separate 20-bit region
+count (N4).
 
 Units
 ~~~~~
@@ -156,16 +192,19 @@ Units
      - clipped and dark bits, sums, threshold band and the flag, one stage
    * - ``dgs_labeler``
      - one
-     - the one-cycle labeling loop, per-label root, free and seen flops, row label buffer, label allocation and release
+     - the one-cycle labeling loop, per-label root, free and seen flops, row label buffer, label allocation and release,
+       tile found bits and number requests
    * - ``dgs_region_accum``
      - one
      - run registers, the four accumulator register files, read-modify-write with forwarding, merge sums, dither
    * - ``dgs_region_close``
      - one
-     - merge and close queue, equivalence table, scores, creation table writes, link sweep between the passes
+     - merge, request and close queue, equivalence table, number allocation, scores, creation table writes, link sweep
+       between the passes
    * - ``dgs_tile_map``
      - both
-     - tile counts and first regions in pass one, tile entries and sources for the apply unit in pass two
+     - tile counts and the numbers answered for them in pass one, tile entries and sources for the apply unit in pass
+       two
    * - ``dgs_apply``
      - two
      - tile weights and interpolation ahead of the pixels, combined weights, blend, saturate, output queue
@@ -215,17 +254,77 @@ the loop for the merges of the last two cycles, and that correction is the only 
 
 The loop corrects only for the previous cycle's merge, because the held neighbour labels are corrected again in every
 cycle. When two roots meet, the loop keeps the up-right root and the other one's entries move to it. The merge goes to the
-merge and close queue, where the engine gives the survivor the older of the two creation numbers (written in the
-equivalence table), writes a link from the younger creation number to the older one in the creation table, and adds the
-loser's totals to the survivor's accumulators. At each row end, the roots that close in that row are pushed into the
-same queue behind that row's merges, so a close always sees every merge before it, and a label is reused only after
-every operation that names it has finished. The queue holds 32 entries, eight of them kept for merges, and closes enter
-it one a cycle, never in a cycle in which the loop's quad could merge. A merge that meets a full queue, or a close not
-sent by the next row end, sets cause 2. Each row marker checks that the previous row's merges and closes have all been
-taken from the queue.
+merge and close queue, where the engine settles the two regions' creation numbers and adds the loser's totals to the
+survivor's accumulators (Merge and close engine below). At each row end, the roots that close in that row are pushed
+into the same queue behind that row's merges, so a close always sees every merge before it, and a label is reused only
+after every operation that names it has finished.
 
-The live-label count includes labels waiting to be freed. After cause 0 or 1 a refused quad gets label 0 and counts as
+The labeler keeps a found bit for each of the 64 tile columns, in flops, and clears them all at the start of each tile
+row. A labeled quad whose tile column has its bit clear sets it and pushes a number request into the same queue. The
+request carries the quad's label, which is already the survivor of the quad's own merge, the tile column and the parity
+of the tile row. The found bit of the loop quad is read from its tile column a cycle ahead and corrected for a request
+of the quad before it, so the lookup stays out of the loop.
+
+Merges and requests can't wait, because the loop has moved on, so they enter the queue as they come. A quad that merges
+and is its tile's first labeled quad pushes two entries in one cycle, the merge first. Closes wait in the labeler and
+enter one a cycle, never in a cycle whose quad could merge or is a tile's first flagged quad, so a close never meets a
+merge or a request. The queue holds 32 entries, and closes enter only while fewer than 16 are in use, so 16 are kept
+for merges and requests (Sizes and margins gives the worst case). A merge or request that meets a full queue, or a
+close not sent by the next row end, sets cause 2. Each row marker checks that the previous row's merges, requests and
+closes have all been taken from the queue.
+
+The live-label count includes labels waiting to be freed. After cause 0 a refused quad gets label 0 and counts as
 unflagged for its neighbours.
+
+Merge and close engine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine takes the queue's entries in order. For each root label the equivalence table holds its region's creation
+number and a number-valid bit, and a new label's entry is cleared to no number when the label is allocated.
+
+* A request reads its root's entry. A valid number is reused, and otherwise the next number is allocated and written
+  back as valid. The number goes to the tile builder with the request's tile column and tile row parity.
+* A merge reads the loser's entry, then the survivor's. When both have numbers, the survivor keeps the smaller one and
+  the creation table links the larger to it. When only the loser has one, the survivor's entry takes it, and otherwise
+  the survivor's entry stays as it is. In every case the loser's totals are added to the survivor's accumulators.
+* A close reads its root's entry. A region with a number has its accumulators read and scored, and its source is
+  written into that number's creation table entry, as in release 1.0. A region without a number reads no
+  accumulators, is not scored and retires at its equivalence table read, so it takes no place in the score queue and
+  no close credit.
+
+An entry retires from the queue once its equivalence table read is done and the accumulator feed has passed it. The
+feed passes a request at once and a close only after its table read has shown whether the region has a number. The
+table reads pause while 14 creation table commands wait or while four of the tile builder's eight answer places are
+taken.
+
+The equivalence table has a read and a write port, and a write lands one cycle after it is committed. Three writes
+share the port: the clear of a new label's entry, the number given by a request and the number that a survivor takes
+from its loser. The engine's two go first, and values read just before a recent write are corrected from the last four
+writes. The engine reads no entry while a clear waits, because a clear that lands after a request for the same label
+has been served would wipe the number. Every entry that names a new label entered the queue no earlier than the label's
+clear, so it is read after the clear is committed, and the history covers the rest. The engine's writes stop two
+cycles after its reads, so a clear waits at most three cycles.
+
+Tile builder
+~~~~~~~~~~~~
+
+The tile builder counts each tile's flagged quads segment by segment (a segment is one quad row of one tile) and keeps
+each tile column's running count and found bit (a labeled quad seen) in a state word. It keeps these words for two tile
+rows, selected by the parity of the tile row, so the tile row whose numbers are still coming in is kept while the next
+one starts. It no longer reads the equivalence table.
+
+A number comes from the engine as an answer with the tile column and tile row parity of its request, at no fixed time.
+Answers wait in an eight-place buffer and are written into a word of their own for each tile, which no segment write
+touches, so a state write can never clear a number and an answer can never land in the wrong tile row. Because these
+words need no read-modify-write, answers need no forwarding into a segment in flight. The running-state macro has room
+for them (Memories).
+
+A tile row's final entries are written once the state of its last quad row is stored and every request that the queue
+took for that parity has been written into its number word. The builder counts these per parity, up when the queue
+takes a request and down when its answer is written, so a request dropped by a full queue (cause 2) can't hold the
+frame. A sequencer then reads each tile's state word and number word while the segments and answers leave the port
+free, and writes the final words four tiles at a time. The last tile row is written while the frame closes, and the
+frame's closing ends only after it.
 
 Accumulators
 ~~~~~~~~~~~~
@@ -259,7 +358,7 @@ Memories
    * - 1
      - fakeregfile_64x64
      - 64 x 64
-     - equivalence table: 16 bits a label, bits 11:0 its creation number
+     - equivalence table: 16 bits a label, bits 11:0 its region's creation number, bit 12 number valid
    * - 4
      - fakeregfile_128x64
      - 128 x 64
@@ -272,17 +371,22 @@ Memories
    * - 4
      - fakeram_256x64
      - 1,024 x 64
-     - tile map: words 0 to 767 hold four final tile entries each (bits 11:0 creation number, bits 15:12 coverage),
-       words 768 to 831 the running state of each tile column in the current tile row
+     - tile map: words 0 to 767 hold four final tile entries each (bits 11:0 creation number, bits 15:12 coverage).
+       For the two tile rows in progress, words 768 to 895 hold each tile column's running state and words 896 to
+       1,023 each tile's number
 
 The single-port fakeram has no write mask, so an update of one 16-bit entry is a read followed by a write. A zero word is
-written when each creation number divisible by four is created. A merge writes the younger number's entry as linked, with
-the older number as its link, and a close writes the source with the closed bit. The tile builder's running state keeps
-the count in bits 10:0, a found bit in bit 11 and the creation number in bits 23:12.
+written when each creation number divisible by four is first given. A merge of two numbered regions writes the larger
+number's entry as linked, with the smaller number as its link, and a close of a numbered region writes the source with
+the closed bit. In the tile map, a state word holds the count in bits 10:0 and the found bit in bit 11 (words 768 to
+831 for even tile rows, 832 to 895 for odd ones), and a number word holds the number in bits 11:0 (words 896 to 959
+and 960 to 1,023). The numbers were given words of their own rather than a field of the state word, because the
+fourth macro had those words free and an answer written alone needs no read-modify-write.
 
 Between the passes the engine closes every open region, drains the queue and sweeps the creation table in increasing
-order. Every link points to an older (smaller) creation number, which the sweep has already resolved, so one pass sets
-every entry's source.
+order. Every link points to a smaller creation number, which the sweep has already resolved, so one pass sets every
+entry's source. The tile builder writes the last tile row's final entries at the same time, once the queue has answered
+every request, since they need the numbers but not the sources.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -411,15 +515,35 @@ Sizes and margins
      - 256 labels x (7 x 17 + 4) bits = 256 x 123 bits in 128 bits a label over four 128 x 64 register files. At
        LABELS = 128 half of the words are used.
    * - creation table
-     - 3,072 numbers x 16 bits = 768 words over three 256 x 64 macros.
+     - 3,072 numbers x 16 bits = 768 words over three 256 x 64 macros. A frame uses at most one number a tile
+       (Creation numbers).
    * - tile map
-     - 64 x 48 tiles x 16 bits = 768 words, plus 64 words of running state: 832 of 1,024 words.
+     - 64 x 48 tiles x 16 bits = 768 words, plus 2 x 64 words of running state and 2 x 64 words of tile numbers for
+       two tile rows: all 1,024 words.
+   * - merge and close queue
+     - Merges and requests can't wait. A merge needs the up neighbour unflagged and the up-right one flagged, so the
+       next quad can't merge, and merges come at most every second quad. A tile makes one request a tile row, so a
+       window of n quads in a row holds at most ceil(n/32) + 1 requests, and a quad can push a merge and a request
+       together. The engine takes a merge in two equivalence table reads and two accumulator slots (and two creation
+       table cycles when both regions are numbered), a request in one read, a numbered close in one read, one
+       accumulator slot and two creation table cycles, and a numberless close in one read. Closes stop when 16 entries
+       are in use. The stop is registered, so a merge, a request and one more close can still enter, and closes leave
+       at most 18 entries. The closes ahead drain at least one every two cycles (the creation table's rate), as fast
+       as merges arrive. A run of merges every second quad then keeps the table reads and the accumulator slots
+       exactly busy, so only its requests add to the queue. Inside such a run the quads' running sum carries from each
+       loser to its survivor, so the run makes no flush. A row holds at most LABELS - 4 = 124 merges, because each
+       removes one of at most 125 live roots, so the run spans at most 248 quads and 9 tile columns, 9 requests. The
+       peak is 18 + 9 + 1 (the run's last merge) = 28 of 32 entries. With requests added, release 1.0's stop at 24
+       would reach 26 + 9 + 1 = 36. Mixes of run flushes and merges that keep the accumulators busier than one slot a
+       cycle are not ruled out here, and they are left to cause 2 as in release 1.0.
    * - pass-two latency
      - eight registers from the input register to the output register: 8 cycles against the cap of 9, one cycle of
        margin.
    * - closing time
      - at most one close a cycle into the queue, then the sweep at about two cycles a creation number: 5,997 cycles for
-       3,000 regions in the unit test, under the 9,000 that the interface gives.
+       3,000 regions in release 1.0's unit test, under the 9,000 that the interface gives. Revision 1.1 sweeps only the
+       numbers used, at most 3,072, and the last tile row's final entries (about four cycles a tile, 256 for 64
+       tiles) are written beside the sweep.
    * - throughput
      - one quad a cycle in both passes with no stall inside a pass: 2 x 3,145,728 cycles a full frame plus closing,
        7.0 ms at 900 MHz.
