@@ -115,8 +115,9 @@ Labels
 
 The labeler gives each flagged quad a label, a code from 1 to LABELS-1 (0 marks an unflagged quad), and keeps one
 root label for each open region. A flagged quad whose neighbours left, up-left, up and up-right are all unflagged (or
-outside the frame) starts a new region: it takes a new label and no creation number. At most one merge happens at a quad, since two different roots can meet only through the left or up-left side
-and the up-right side with the up neighbour unflagged.
+outside the frame) starts a new region: it takes a new label and no creation number. At most one merge happens at a
+quad, since two different roots can meet only through the left or up-left side and the up-right side with the up
+neighbour unflagged.
 
 Label life, stated in the stream's own terms so that the label count never depends on timing:
 
@@ -142,13 +143,13 @@ order, a quad's merge before its request:
 * When two regions merge and both have numbers, the merged region keeps the smaller one and the larger is linked to
   it. When only one has a number the merged region takes it, and when neither has one it has none.
 
-The numbers are thus a function of the frame alone. A region that closes without a number is named by no tile, and it
-is not scored.
+The numbers are thus a function of the frame alone, as long as the queue drops nothing (cause 2). A region that closes
+without a number is named by no tile, and it is not scored.
 
 Only a request takes a new number, a merge never does, and a tile makes at most one request. A frame therefore uses
 at most NTX x NTY numbers. With Wq at most 2,048 and Hq at most 1,536, NTX is at most 64 and NTY at most 48, so a
 frame uses at most 3,072 numbers (0 to 3,071), which is the size of the creation table, and a frame within 4096 x 3072
-can never run out of numbers. The counters can't pass that size either, because a commit of a larger size is invalid
+can never run out of numbers. No frame gets past that size either, because a commit of a larger size is invalid
 (cause 5), a row ends at x = Wq-1 at the latest and a pass ends after row Hq-1. Cause 1 (creation numbers exhausted)
 is therefore never set.
 
