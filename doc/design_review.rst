@@ -126,15 +126,15 @@ a tile and none a merge, so at most 3,072 numbers) and the one-pass link sweep h
        two blends wrongly and no cause is set.
      - critical
      - The answer carries the tile column and the tile row's parity. The tile builder keeps the running state of two
-       tile rows, no segment write can clear a number that arrived before it, and a tile row's final entries are
-       written only after every request of that tile row has been answered, the last tile row's while the frame
-       closes.
+       tile rows and each tile's number in a word of its own, which no segment write touches, and writes a tile
+       row's final entries only after every request of that tile row has been answered, the last tile row's while the
+       frame closes.
      - ``test=numbers``: a bar entering a tile from above at quad (162, 64), and requests in the last rows of tile
        rows 0, 3 and 4 behind closes, with other sources in the tile row below
    * - N2
      - The closes of row 62's specks go out at the start of row 64 while quad (3, 64) is the first flagged quad of
-       tile (0, 2), so a close and a request meet and the 1.0 queue sets cause 2. Stripes in columns 30, 32 and 34
-       joined in row 64 give a request, a merge, a request and a merge in four consecutive quads.
+       tile (0, 2), so a close and a request meet, and a queue built as in 1.0 sets cause 2. Stripes in columns 30,
+       32 and 34 joined in row 64 give a request, a merge, a request and a merge in four consecutive quads.
      - major
      - The queue takes a merge and a request in one cycle, merge first. No close is sent in a cycle whose quad could
        merge or is a tile's first flagged quad, and requests count with merges against the entries kept for merges.
