@@ -39,8 +39,8 @@ the same output in 1.1.
 
 Software that reads the region count must move from 0x29 to 0x2A. NUMBERS keeps the old layout, but bits 11:0 now
 count the creation numbers that tiles asked for, which is at most the region count, and fewer wherever a tile holds
-several regions. Bits 23:16 read as before. After cause 2 (engine overflow) NUMBERS is not
-defined. The ports, the pins, the ring protocol and every other register are unchanged (doc/interface.rst).
+several regions. Bits 23:16 read as before. After cause 2 (engine overflow) NUMBERS is not defined. The ports, the
+pins, the ring protocol and every other register are unchanged (doc/interface.rst).
 
 Revision 1.1 is laid out again from its own RTL. The figures in this note are those of release 1.0 until that layout's
 run replaces them.

@@ -1,14 +1,14 @@
 Verification
 ============
 
-The top-level bench (tb/aegaeon_dgs_tb.sv) drives the block only through its ports and compares every output quad
-and every frame's status with the reference model's results, which model/gen_cases.py writes into tests/cases/. A
-status field that the interface leaves undefined for a frame (NUMBERS after cause 2, for example) is masked out of
-that frame's comparison (tests/cases/README.rst). The model (model/dgs_model.py) follows the plan's Function section
-and the interface's frame protocol, and model/test_model.py checks it on 20 hand-computed results, six of them on the
-numbering of regions. The bench checks protocol rules as it goes: no port
-accepts a transfer in reset, ``hdr_out_valid`` and its data hold until taken, and every word leaving the ring is a
-well-formed packet (a downstream node model).
+The top-level bench (tb/aegaeon_dgs_tb.sv) drives the block only through its ports and compares every output quad and
+every frame's status with the reference model's results, which model/gen_cases.py writes into tests/cases/. A status
+field that the interface leaves undefined for a frame (NUMBERS after cause 2, for example) is masked out of that
+frame's comparison (tests/cases/README.rst). The model (model/dgs_model.py) follows the plan's Function section and
+the interface's frame protocol, and model/test_model.py checks it on 20 hand-computed results, six of them on the
+numbering of regions. The bench checks protocol rules as it goes: no port accepts a transfer in reset,
+``hdr_out_valid`` and its data hold until taken, and every word leaving the ring is a well-formed packet (a downstream
+node model).
 
 The reset checks judge ``pix_in_ready``, ``hdr_out_valid`` and ``ring_out_valid``, which must fall as soon as the
 reset of their domain is asserted and stay 0 while it is. Each port flop clears through the synchronizer's
@@ -87,9 +87,8 @@ Runs
        fallback, read back through NUMBERS and a REGIONS above 4,095, a different first region in each of 128 tiles,
        and number requests placed against the queue traffic around them: a tile's first quad at a merge with neither,
        one or both regions numbered, two requests and two merges in consecutive quads, closes going out as a tile row
-       starts, a bar entering a tile from the tile row
-       above, numbered and numberless closes at one row end, more than 16 numberless closes in a row, and requests in
-       a tile row's last row behind closes (review S5, N1 to N4)
+       starts, a bar entering a tile from the tile row above, numbered and numberless closes at one row end, more than
+       16 numberless closes in a row, and requests in a tile row's last row behind closes (review S5, N1 to N4)
    * - frames
      - back-to-back frames with different settings, the next ``sof`` in the cycle after the last pass-two quad,
        back-pressure across the boundary (review R3)
