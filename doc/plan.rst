@@ -315,10 +315,10 @@ rows, selected by the parity of the tile row, so the tile row whose numbers are 
 one starts. It no longer reads the equivalence table.
 
 A number comes from the engine as an answer with the tile column and tile row parity of its request, at no fixed time.
-Answers wait in an eight-place buffer and are written into a word of their own for each tile, which no segment write
-touches, so a state write can never clear a number and an answer can never land in the wrong tile row. Because these
-words need no read-modify-write, answers need no forwarding into a segment in flight. The running-state macro has room
-for them (Memories).
+Answers wait in an eight-place buffer and are written into a word of their own for each tile of the two tile rows,
+chosen by the answer's column and parity. No segment write touches these words, so a state write can never clear a
+number, and because an answer is written alone it needs no read-modify-write and no forwarding into a segment in
+flight. The running-state macro has room for these words (Memories).
 
 A tile row's final entries are written once the state of its last quad row is stored and every request that the queue
 took for that parity has been written into its number word. The builder counts these per parity, up when the queue
@@ -533,7 +533,7 @@ Sizes and margins
        as merges arrive. A run of merges every second quad then keeps the table reads and the accumulator slots
        exactly busy, so only its requests add to the queue. Inside such a run the quads' running sum carries from each
        loser to its survivor, so the run makes no flush. A row holds at most LABELS - 4 = 124 merges, because each
-       removes one of at most 125 live roots, so the run spans at most 248 quads and 9 tile columns, 9 requests. The
+       removes a root and at most 125 labels are live, so the run spans at most 248 quads and 9 tile columns, 9 requests. The
        peak is 18 + 9 + 1 (the run's last merge) = 28 of 32 entries. With requests added, release 1.0's stop at 24
        would reach 26 + 9 + 1 = 36. Mixes of run flushes and merges that keep the accumulators busier than one slot a
        cycle are not ruled out here, and they are left to cause 2 as in release 1.0.
