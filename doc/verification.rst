@@ -106,8 +106,10 @@ Runs
      - every packet kind, a ring reset in each cycle of a packet, lone headers and data words, bubbles, reset values
        of every register (review R2)
    * - limits
-     - sums near the threshold, two waves of bars reaching the same label peak, 1,672 regions of which 14 take a
-       creation number, merges across a tile boundary with the tile's number request 1 to 4 quads later
+     - two number requests three rows apart as the first frame after reset, sums near the threshold, two waves of
+       bars reaching the same label peak, 1,672 regions of which 14 take a creation number, merges across a tile
+       boundary with the tile's number request 1 to 4 quads later, and 12 pairs of requests 1 to 6 rows apart, each
+       after a frame without flagged quads
    * - tall
      - one 512 x 1088 frame of 17 tile rows, with regions on both sides of the boundary between tile rows 15 and 16
        and every source and a range of coverages in tile row 16, which the second tile map bank holds
