@@ -257,7 +257,8 @@ the ranges above, or odd, give undefined results.
        and read 0
    * - 2
      - engine overflow
-     - the merge and close queue is full, or a row's merges and closes are not done by the end of the next row
+     - a merge or number request finds the merge and close queue full, or a row's merges, requests and closes are
+       not done by the end of the next row
    * - 3
      - row length error
      - ``pix_in_eol`` disagrees with the programmed width
