@@ -533,10 +533,14 @@ Sizes and margins
        as merges arrive. A run of merges every second quad then keeps the table reads and the accumulator slots
        exactly busy, so only its requests add to the queue. Inside such a run the quads' running sum carries from each
        loser to its survivor, so the run makes no flush. A row holds at most LABELS - 4 = 124 merges, because each
-       removes a root and at most 125 labels are live, so the run spans at most 248 quads and 9 tile columns, 9 requests. The
-       peak is 18 + 9 + 1 (the run's last merge) = 28 of 32 entries. With requests added, release 1.0's stop at 24
-       would reach 26 + 9 + 1 = 36. Mixes of run flushes and merges that keep the accumulators busier than one slot a
-       cycle are not ruled out here, and they are left to cause 2 as in release 1.0.
+       removes a root and at most 125 labels are live, so the run spans at most 248 quads and 9 tile columns, 9
+       requests. The peak is 18 + 9 + 1 (the run's last merge) = 28 of 32 entries. With requests added, release 1.0's
+       stop at 24 would reach 26 + 9 + 1 = 36. Over a row, the row's merges and the closes sent in it all hold live
+       labels at the row end, so they number at most 125 together, and the row's table reads are at most 2 x 124 + 1 +
+       NTX. That passes the row length by one cycle at most (at 256 and 257 quads a row), and two consecutive rows
+       need at most 2 x 125 + 125 + 2 x NTX reads (a label merged away stays live to the next row end), well inside
+       the two rows that the row marker allows. Mixes of run flushes and merges that keep the accumulators busier than
+       one slot a cycle are not ruled out here, and they are left to cause 2 as in release 1.0.
    * - pass-two latency
      - eight registers from the input register to the output register: 8 cycles against the cap of 9, one cycle of
        margin.
