@@ -234,9 +234,9 @@ After a row length error in pass one, the frame's NUMBERS and REGIONS and its ca
 the labels of the missing quads are not defined. After cause 2, NUMBERS is not defined, because the queue may have
 dropped number requests. Every other status field is defined in both cases.
 
-The number of regions in a frame does not make it fall back. A frame of many isolated specks, such as noise, falls
-back only when it needs more than LABELS - 3 labels live at once (cause 0), however many regions it creates in all,
-because a frame within 4096 x 3072 uses at most 3,072 creation numbers (plan, Creation numbers).
+A frame within 4096 x 3072 uses at most 3,072 creation numbers (plan, Creation numbers), so the number of regions in a
+frame never makes it fall back. A frame of many isolated specks, such as noise, falls back for them only when it needs
+more than LABELS - 3 labels live at once (cause 0), however many regions it creates in all.
 
 The sideband error of a frame covers every quad dropped since the previous frame ended. Widths and heights outside
 the ranges above, or odd, give undefined results.
