@@ -72,7 +72,7 @@ $(STAMPS)/$(1).sha: FORCE | build-dir
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stage inputs changed: $(1)"; fi
 endef
 
-$(eval $(call stage_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.mk,$(SYNTH_DONT_USE)))
+$(eval $(call stage_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.mk flow/synth_names.tcl,$(SYNTH_DONT_USE)))
 $(eval $(call stage_stamp,sdc,$(SDC_FILES)))
 $(eval $(call stage_stamp,floorplan,flow/floorplan.mk $(FLOORPLAN_TCL),$(DONT_USE)))
 $(eval $(call stage_stamp,place,flow/place.mk $(PLACE_TCL) flow/place_gate.tcl))

@@ -8,6 +8,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          :=
 export ABC_AREA                = 0
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)synth_names.tcl
 
 # ABC maps for the 900 MHz period that placement is held to.
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
