@@ -1,5 +1,3 @@
-# The flow times mission-mode periods with scan_en and test_mode left free, so
-# that shift paths get hold repair as well. Sign-off holds them per mode.
 set sdc_dir $::env(CONSTRAINTS_DIR)
 if {![info exists clk_pix_period]} {
   set clk_pix_period 1156
@@ -12,11 +10,21 @@ source $sdc_dir/ring.sdc
 source $sdc_dir/scan.sdc
 source $sdc_dir/crossings.sdc
 
-# FLOW-ONLY EXCEPTION
-# scan_en and test_mode are free here only so that shift paths get hold
-# repair. No sign-off mode times a setup path from them: func holds both at 0,
-# shift holds both at 1 and capture holds scan_en at 0 and test_mode at 1, each
-# by case analysis. Their setup paths at the mission period are therefore
-# false in every mode, and repairing them would only slow the functional
-# paths; their hold paths stay timed.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# SCAN ENABLE
+# The flow times scan_en at the mission period, where its input delay would
+# leave its tree under 0.7 ns. Its real setup budget is capture mode's: it
+# falls at 40% of the 10 ns test clock and must reach every SE pin and clock
+# gate test enable by the next capture edge. A max delay from a port counts
+# the port's input delay, so that delay is added back to the capture budget,
+# and the flow then reads the capture-mode slack. Hold stays timed, so shift
+# paths get hold repair, against clk_ring as well as in capture mode.
+set test_clock_period 10000
+set_max_delay [expr {$test_clock_period * (1 - 0.40) + $clk_pix_period * 0.40}] -from [get_ports scan_en]
+set_input_delay {*}$ring_clock -max [expr {$clk_pix_period * 0.40}] -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+
+# TEST MODE
+# test_mode is set before the test clocks start and held through shift and
+# capture, and every sign-off mode holds it by case analysis. No path from
+# it is ever exercised, so none is timed or repaired.
+set_false_path -from [get_ports test_mode]
