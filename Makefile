@@ -37,7 +37,7 @@ RTL_FILES      = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'impo
 # The flow reads flow.sdc and what it sources, never the sign-off modes' own files.
 SDC_FILES      = $(addprefix constraints/,clocks.sdc boundary.sdc pixel_stream.sdc ring.sdc scan.sdc crossings.sdc) flow/flow.sdc
 FLOORPLAN_TCL  = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_TCL      = flow/scan_stitch.tcl flow/supplies.tcl
+PLACE_TCL      = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/supplies.tcl
 CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl
 GRT_TCL        = flow/grt_pre.tcl flow/grt_post.tcl flow/stage_timing.tcl
 FINAL_TCL      = flow/final_pre.tcl flow/final_post.tcl flow/stage_timing.tcl
