@@ -311,6 +311,18 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	cat $(WORK)/floorplan_bad.txt
 	while read -r failure; do grep -q "FAIL: .*$$failure" $(WORK)/floorplan_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
 
+# The scan_en tree of a database of any stage: depth, buffers, insertion
+# delay and slack at the slow corner.
+SCAN_ENABLE_ODB    ?= $(RESULTS)/3_place.odb
+SCAN_ENABLE_REPORT  = $(REPORTS)/scan_enable_$(basename $(notdir $(SCAN_ENABLE_ODB))).txt
+
+.PHONY: scan-enable-report
+
+scan-enable-report: | build-dir
+	mkdir -p $(REPORTS)
+	ODB=$(SCAN_ENABLE_ODB) $(OPENROAD) scripts/scan_enable_report.tcl > $(SCAN_ENABLE_REPORT) 2>&1 || { cat $(SCAN_ENABLE_REPORT); exit 1; }
+	grep -v "^\[" $(SCAN_ENABLE_REPORT)
+
 early: $(RESULTS)/3_place.odb
 	$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs.toml -j $(NUM_CORES) --early $< --out $(WORK)/signoff_early
 
