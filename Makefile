@@ -37,7 +37,7 @@ RTL_FILES      = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'impo
 # The flow reads flow.sdc and what it sources, never the sign-off modes' own files.
 SDC_FILES      = $(addprefix constraints/,clocks.sdc boundary.sdc pixel_stream.sdc ring.sdc scan.sdc crossings.sdc) flow/flow.sdc
 FLOORPLAN_TCL  = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_TCL      = flow/scan_stitch.tcl flow/supplies.tcl
+PLACE_TCL      = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/supplies.tcl
 CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl
 GRT_TCL        = flow/grt_pre.tcl flow/grt_post.tcl flow/stage_timing.tcl
 FINAL_TCL      = flow/final_pre.tcl flow/final_post.tcl flow/stage_timing.tcl
@@ -72,7 +72,7 @@ $(STAMPS)/$(1).sha: FORCE | build-dir
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "stage inputs changed: $(1)"; fi
 endef
 
-$(eval $(call stage_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.mk,$(SYNTH_DONT_USE)))
+$(eval $(call stage_stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.mk flow/synth_names.tcl,$(SYNTH_DONT_USE)))
 $(eval $(call stage_stamp,sdc,$(SDC_FILES)))
 $(eval $(call stage_stamp,floorplan,flow/floorplan.mk $(FLOORPLAN_TCL),$(DONT_USE)))
 $(eval $(call stage_stamp,place,flow/place.mk $(PLACE_TCL) flow/place_gate.tcl))
@@ -310,6 +310,18 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	! ODB=$(WORK)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(WORK)/floorplan_bad.txt 2>&1
 	cat $(WORK)/floorplan_bad.txt
 	while read -r failure; do grep -q "FAIL: .*$$failure" $(WORK)/floorplan_bad.txt || { echo "not caught: $$failure"; exit 1; }; done < tests/cases/floorplan_bad/expected.txt
+
+# The scan_en tree of a database of any stage: depth, buffers, insertion
+# delay and slack at the slow corner.
+SCAN_ENABLE_ODB    ?= $(RESULTS)/3_place.odb
+SCAN_ENABLE_REPORT  = $(REPORTS)/scan_enable_$(basename $(notdir $(SCAN_ENABLE_ODB))).txt
+
+.PHONY: scan-enable-report
+
+scan-enable-report: | build-dir
+	mkdir -p $(REPORTS)
+	ODB=$(SCAN_ENABLE_ODB) $(OPENROAD) scripts/scan_enable_report.tcl > $(SCAN_ENABLE_REPORT) 2>&1 || { cat $(SCAN_ENABLE_REPORT); exit 1; }
+	grep -v "^\[" $(SCAN_ENABLE_REPORT)
 
 early: $(RESULTS)/3_place.odb
 	$(PIN) $(SIGNOFF) run signoff/aegaeon_dgs.toml -j $(NUM_CORES) --early $< --out $(WORK)/signoff_early
