@@ -323,8 +323,8 @@ domain through a commit. Unused addresses read 0 and ignore writes. Unused bits 
    * - 0x00
      - ID
      - RO
-     - 0x44475301
-     - block identifier and version
+     - 0x44475311
+     - bits 31:8 block identifier (0x444753), bits 7:0 revision (0x11 for revision 1.1, 0x01 in revision 1.0)
    * - 0x01
      - CONTROL
      - RW

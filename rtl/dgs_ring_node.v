@@ -25,7 +25,7 @@ module dgs_ring_node #(
     input  wire [STATUS_W-1:0] status_word
 );
 
-    localparam [31:0] ID_VALUE = 32'h4447_5301;
+    localparam [31:0] ID_VALUE = 32'h4447_5311;
 
     // STAGING SET
     reg  [12:0]  width;

@@ -37,7 +37,7 @@ module aegaeon_dgs_tb;
   localparam logic [7:0]  REG_CAUSE_COUNT = 8'h22;
   localparam logic [7:0]  REG_NUMBERS     = 8'h29;
   localparam logic [7:0]  REG_REGIONS     = 8'h2A;
-  localparam logic [31:0] ID_VALUE        = 32'h4447_5301;
+  localparam logic [31:0] ID_VALUE        = 32'h4447_5311;
 
   localparam int REPLY_EXECUTED = 1;
   localparam int REPLY_PASSED   = 2;
