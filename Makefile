@@ -320,7 +320,8 @@ SCAN_ENABLE_REPORT  = $(REPORTS)/scan_enable_$(basename $(notdir $(SCAN_ENABLE_O
 
 scan-enable-report: | build-dir
 	mkdir -p $(REPORTS)
-	ODB=$(SCAN_ENABLE_ODB) $(OPENROAD) scripts/scan_enable_report.tcl > $(SCAN_ENABLE_REPORT) 2>&1 || { cat $(SCAN_ENABLE_REPORT); exit 1; }
+	ODB=$(SCAN_ENABLE_ODB) MEASURE=tree $(OPENROAD) scripts/scan_enable_report.tcl > $(SCAN_ENABLE_REPORT) 2>&1 || { cat $(SCAN_ENABLE_REPORT); exit 1; }
+	ODB=$(SCAN_ENABLE_ODB) MEASURE=slack $(OPENROAD) scripts/scan_enable_report.tcl >> $(SCAN_ENABLE_REPORT) 2>&1 || { cat $(SCAN_ENABLE_REPORT); exit 1; }
 	grep -v "^\[" $(SCAN_ENABLE_REPORT)
 
 early: $(RESULTS)/3_place.odb

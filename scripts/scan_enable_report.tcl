@@ -1,7 +1,34 @@
 source [file dirname [info script]]/read_views.tcl
 set block [ord::get_db_block]
+
+# Once the tree is built, which its clkbuf cells show, clocks are propagated
+# and port delays count from the mean clock arrival, as in the flow. The port
+# then holds no arrival of its own, so insertion delay is measured in a
+# session of its own with ideal clocks (MEASURE=tree) and slack in another
+# (MEASURE=slack).
+set ::clock_tree_built [expr {$::env(MEASURE) eq "slack" && [llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+set port [get_ports scan_en]
+
+if {$::env(MEASURE) eq "slack"} {
+  puts "Clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+  foreach {side label} {max setup min hold} {
+    set worst ""
+    foreach path_end [find_timing_paths -from $port -path_delay $side -group_path_count 1] {
+      if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+        set worst $path_end
+      }
+    }
+    if {$worst eq ""} {
+      puts "FAIL: no $label path from scan_en"
+      exit 1
+    }
+    puts [format "Worst %s slack from scan_en: %.1f ps at %s" $label \
+            [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
+  }
+  exit 0
+}
 
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -55,7 +82,6 @@ foreach depth [lsort -integer [dict keys $depths]] {
 # Arrival at each pin less the arrival at the port, at the slow corner with
 # the flow's derates and placement parasitics: latest over late arrivals,
 # earliest over early ones.
-set port [get_ports scan_en]
 set port_pin [sta::get_port_pin $port]
 set port_late [expr {max([get_property $port_pin arrival_max_rise], [get_property $port_pin arrival_max_fall])}]
 set port_early [expr {min([get_property $port_pin arrival_min_rise], [get_property $port_pin arrival_min_fall])}]
@@ -78,19 +104,3 @@ dict for {name depth} $depth_of {
 }
 puts [format "Insertion delay, slow corner: latest %.1f ps (%s), earliest %.1f ps (%s)" \
         $latest [get_full_name [get_pins $latest_pin]] $earliest [get_full_name [get_pins $earliest_pin]]]
-
-# SLACK AS THE FLOW SEES IT
-foreach {side label} {max setup min hold} {
-  set worst ""
-  foreach path_end [find_timing_paths -from $port -path_delay $side -group_path_count 1] {
-    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
-      set worst $path_end
-    }
-  }
-  if {$worst eq ""} {
-    puts "FAIL: no $label path from scan_en"
-    exit 1
-  }
-  puts [format "Worst %s slack from scan_en: %.1f ps at %s" $label \
-          [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
-}
