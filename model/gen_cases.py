@@ -752,6 +752,24 @@ def limits_long_runs():
     return grid
 
 
+def limits_clip_edges(config):
+    """Regions of three quads: a plain quad whose short pixel p sits at the clip level or one below it, then a
+    medium-clipped and a long-clipped quad. At the clip level all three scores tie and the source is medium,
+    one below it short wins. Each region is the first of its own tile. The clip level must be odd."""
+    grid = kind_grid(32, 256)
+    places = []
+    for k in range(8):
+        x = 32 * k + 4
+        put(grid, 5, x, "plain")
+        put(grid, 5, x + 1, "mclip")
+        put(grid, 5, x + 2, "lclip")
+        places.append((x, k % 4, config.clip_level - k // 4))
+    raw = KIND_RAW[grid].astype(np.uint16)
+    for x, pixel, value in places:
+        raw[5, x, 0, pixel] = value
+    return raw
+
+
 def limits_request_pair(rng, delay, column):
     """Tile (0, 2)'s region in rows 10 and 11, then tile (0, 0)'s first quad delay rows later in the given column,
     so the second request follows the first by a set number of cycles."""
@@ -785,6 +803,9 @@ def case_limits():
 
     case.add_two_pass(config, recipe_quads(limits_merged_labels_freed(), config, rng))
     case.add_two_pass(config, recipe_quads(limits_long_runs(), config, rng))
+
+    clip_config = sized(SHAPE_CONFIG, 512, 64, clip_level=4001)
+    case.add_two_pass(clip_config, limits_clip_edges(clip_config))
 
     # request pairs, each after a frame without flagged quads
     for delay in range(1, 7):
