@@ -337,8 +337,15 @@ FUNCTION_CORES ?= 6
 bench: | build-dir
 	$(SIGNOFF) run signoff/aegaeon_dgs.toml --only lock,design,bench,coverage -j $(FUNCTION_CORES) --out build/ci/bench
 
+# Seed 1 draws the numberless-close pass-by, the numbered-close flag and the
+# tile builder's answer issue, which the default draw leaves out.
+MUTANT_SEEDS ?= 1
+
 mutants: | build-dir
 	$(SIGNOFF) run signoff/aegaeon_dgs.toml --only mutants -j $(FUNCTION_CORES) --out build/ci/mutants
+	for seed in $(MUTANT_SEEDS); do \
+	  $(SIGNOFF) run signoff/aegaeon_dgs.toml --only mutants --seed $$seed -j $(FUNCTION_CORES) --out build/ci/mutants_seed$$seed || exit 1; \
+	done
 
 model-test:
 	python3 model/test_model.py

@@ -125,52 +125,91 @@ fallback in its place. The cause 0 frame of ``overflow`` is kept as the first fr
 Results
 -------
 
-From signoff runs with ``--only lock,design,bench,coverage`` and with ``--only mutants`` on the RTL of commit
-f456a2c, release 1.0's runs (revision 1.1 has no recorded results yet):
+From signoff runs with ``--only lock,design,bench,coverage`` (``make bench``) and ``--only mutants`` with the default
+draw and with ``--seed 1`` (``make mutants``) on commit c144a48, whose RTL is revision 1.1's (run function-1.1):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - result
+     - revision 1.1
+     - release 1.0
      - bar
    * - bench runs
+     - 12 of 12 pass
      - 12 of 12 pass
      -
    * - quads per 1,000 cycles (workload, lower pass)
      - 1,000
+     - 1,000
      - at least 995
    * - pass-two latency, largest over all runs
      - 8 cycles
+     - 8 cycles
      - at most 9
    * - lines covered
+     - 98.8% (1,516 of 1,535)
      - 98.7%
      - 90%
    * - branches covered
+     - 96.8% (734 of 758)
      - 97.1%
      - 90%
-   * - mutants caught over all modules
+   * - mutants caught over all modules, default draw
+     - 27 of 30 (one set aside)
      - 28 of 30
      - 26
-   * - mutants caught in control logic
-     - 18 of 20 (one more proved equivalent)
+   * - mutants caught in control logic, default draw
+     - 17 of 20
+     - 18 of 20
      - 14
+   * - mutants caught over all modules, seed 1
+     - 26 of 30 (one proved equivalent)
+     -
+     - 26
+   * - mutants caught in control logic, seed 1
+     - 18 of 20
+     -
+     - 14
+
+The second draw is in ``make mutants`` because it holds the revision's new logic that the default draw leaves out:
+the accumulator feed passing a numberless close, the numbered-close flag and the tile builder's answer issue, all
+caught. The default draw holds the number counter, the answer bank select and the full-queue check, also caught.
+A third draw (seed 2), run on an earlier state of the bench, caught 19 of 30 and failed the bar. It is not in CI
+and is a listed miss. Its survivors lie
+mostly in release 1.0's logic (the configuration handshake, the apply unit's space count, the reset synchronizer,
+labeler slots above 64), and one in the revision's: the hold of the merge loser's table entry between the loser's
+and the survivor's reads, which no run stalls.
 
 Surviving mutants
 -----------------
 
-Each survivor was read against the RTL, and none of them changes an output that the specification allows.
+Each survivor was read against the RTL. Those marked open change an output in some case that no bench run reaches.
 
-* 2, ``seen_this`` not cleared at a frame start (dgs_labeler): the flag is read only at a row end, and at the first
-  row end of a frame every root was allocated in that frame's first row, so a stale flag never changes a close.
-* 25, the sweep's used flags recomputed in every state (dgs_region_close): the flags are read only in the lane state,
-  and their inputs do not change between the latch and lane states, so the values are the same.
-* 103, the status word loaded in the wrong cycles (dgs_status_cdc): the word is stale for one ``clk_pix`` cycle, and
-  the ring side captures it at least two ``clk_ring`` cycles later. It would show only with ``clk_pix`` slower than
-  about half of ``clk_ring``, which the specified clocks exclude.
-* 107, the up label's merge correction always taken (dgs_labeler): the corrected label is used only in the cycle
-  after a merge with the up neighbour flagged, when it already is the survivor; it differs only after a row length
-  error in pass one, where the labels are not defined.
+* Default 2, ``seen_this`` not cleared at a frame start (dgs_labeler): the flag is read only at a row end, and at the
+  first row end of a frame every root was allocated in that frame's first row, so a stale flag never changes a close.
+* Default 25, the sweep's used flags recomputed in every state (dgs_region_close): the flags are read only in the lane
+  state, and their inputs do not change between the latch and lane states, so the values are the same.
+* Default 107, the up label's merge correction always taken (dgs_labeler): the corrected label is used only in the
+  cycle after a merge with the up neighbour flagged, when it already is the survivor; it differs only after a row
+  length error in pass one, where the labels are not defined.
+* Default 101 (dgs_frame_ctrl), default 104 and seed 1 97 (dgs_status_cdc), the status word loaded in the wrong
+  cycles: the counts it loads are stable from the frame's end until the ring side captures them, so a load one
+  cycle early or late carries the same value. It would show only with ``clk_pix`` slower than about half of
+  ``clk_ring``, which the specified clocks exclude.
+* Seed 1 27, the zero-word slot written at every allocation (dgs_region_close): only the slot that the next push
+  will fill is written, and the two-entry list never holds two words, since a zero write takes the creation table's
+  port within two cycles and four allocations take at least four. The contents are the same.
+* Default 18, the chip enable of creation-table macro 1 inverted: open. Only numbers 1,024 and above use that macro,
+  and a frame needs more than 1,024 tiles (about 2.1 million cycles) to reach them, which is outside the bench's time.
+  The full-size cases every_number and specks_frame use all 3,072 numbers.
+* Seed 1 28, the dither bit of a scaled addition: open. Only regions of 131,072 quads and more are scaled, which only
+  the full-size cases reach.
+* Seed 1 26, a bit of the row-work count in the cause 2 check: open. No run sets cause 2 on revision 1.1 (see the
+  ``open`` row above).
+* Seed 1 10, the weight queue's head flag (dgs_fifo in dgs_apply): open, release 1.0 logic.
+* Seed 1 109, a label's retire flag held clear, so a label merged away is never freed: open. The live-label limit
+  leaves spare labels, and no run needs every label after that label has been merged away.
 
 Full-size tests
 ---------------

@@ -15,7 +15,7 @@ module large_frame_tb;
   localparam logic [7:0]  REG_CAUSES  = 8'h21;
   localparam logic [7:0]  REG_NUMBERS = 8'h29;
   localparam logic [7:0]  REG_REGIONS = 8'h2A;
-  localparam logic [31:0] ID_VALUE    = 32'h4447_5301;
+  localparam logic [31:0] ID_VALUE    = 32'h4447_5311;
 
   // CLOCKS AND RESETS
   logic clk_pix    = 1'b0;
