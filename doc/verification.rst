@@ -175,11 +175,13 @@ draw and with ``--seed 1`` (``make mutants``) on commit c144a48, whose RTL is re
 The second draw is in ``make mutants`` because it holds the revision's new logic that the default draw leaves out:
 the accumulator feed passing a numberless close, the numbered-close flag and the tile builder's answer issue, all
 caught. The default draw holds the number counter, the answer bank select and the full-queue check, also caught.
-A third draw (seed 2), run on an earlier state of the bench, caught 19 of 30 and failed the bar. It is not in CI
-and is a listed miss. Its survivors lie
-mostly in release 1.0's logic (the configuration handshake, the apply unit's space count, the reset synchronizer,
-labeler slots above 64), and one in the revision's: the hold of the merge loser's table entry between the loser's
-and the survivor's reads, which no run stalls.
+A third draw (seed 2) on commit e31bbfc caught 20 of 30 over all modules (two more proved equivalent), under the bar
+of 26, and 15 of 20 in control logic. It is not in CI and is a listed miss. Most of its survivors lie in release
+1.0's logic: the configuration handshake, the apply unit's space count, the frame reset, the first stage of the pixel
+reset synchronizer, a register file's write clock, the cause counters' saturation, the closing flag, the row length
+check and labeler slots 83, 112 and 125. Two lie in logic that the revision changed: the hold of the merge loser's
+table entry between the loser's and the survivor's reads, which no run stalls, and the oldest entry of the table's
+write history.
 
 Surviving mutants
 -----------------
@@ -218,41 +220,47 @@ Full-size tests
 testbench (tests/large/large_frame_tb.sv, ports only) and compares every output quad and the status. Before the runs,
 tests/large/region_leads.py recomputes the totals of every region of 2^17 quads or more and fails if the best score
 leads by 1/1024 of 16 * A or less, where the plan allows the dithered sums to choose differently from the model's exact
-ones. Results on commit cbbf4b4:
+ones. Results of ``make test-large`` on commit e31bbfc (revision 1.1), with release 1.0's cycles (commit cbbf4b4):
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - content
-     - cycles
-     - result
+     - cycles, 1.1
+     - cycles, 1.0
+     - result, 1.1
    * - full_frame
      - 4096 x 3072 scene, 620 regions created, none scaled
+     - 6,292,844
      - 6,293,726
      - every quad equal
    * - review_region
      - review R6: a region of 524,288 quads, short leads by 28.6% of 16 * A
+     - 1,639,695
      - 1,639,513
      - every quad equal
    * - comb_region
      - review S1: one region of 1,573,888 quads built of one-quad runs below its first row, short leads by 20.0%
+     - 6,292,844
      - 6,292,584
      - every quad equal
-
-Revision 1.1 adds two cases, which have no recorded result yet:
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - content
    * - specks_frame
      - review S5 and N4: 40 isolated specks in every second row of a 4096 x 3072 frame, 30,720 regions with at most
        80 labels live, 3,072 numbers used and no fallback
+     - 6,298,008
+     -
+     - every quad equal, NUMBERS 3,072, REGIONS 30,720
    * - every_number
      - a region of its own as the first flagged quad of each of the 3,072 tiles and a second region lower in the
        tile, so every creation number from 0 to 3,071 is used
+     - 6,297,965
+     -
+     - every quad equal, NUMBERS 3,072, REGIONS 6,144
+
+The first RTL of revision 1.1 passed every bench run but stopped with ``pix_in_ready`` low after pass one of both new
+full-size cases. The stall came from a pair of regions whose number requests lie three rows apart, and it showed
+only when the label state was as after a reset. That pair is now the first frame of ``limits``.
 
 The full-size runs have no valid gaps or back-pressure, and no case tests the rounding near the 1/1024 limit.
 
