@@ -720,6 +720,22 @@ def limits_merge_lookups(rng):
     return grid
 
 
+def limits_loser_held(rng):
+    """A merge whose loser holds number 0 and whose survivor has none, read while new specks keep the table
+    reads paused every second cycle. Closes of 51 specks from row 18 keep the queue full as row 20 starts, so
+    the loser and survivor reads of the merge at (25, 20) are split by the clear of a new label. The speck
+    at (128, 18) takes number 4 with another source."""
+    grid = kind_grid(32, 256)
+    blob(grid, range(2, 21), [24], "short", rng)
+    blob(grid, range(3, 20), [26], "medium", rng)
+    put(grid, 20, 25, "mclip")
+    for x in range(40, 142, 2):
+        put(grid, 18, x, "plain")
+    for x in list(range(0, 24, 2)) + list(range(28, 82, 2)):
+        put(grid, 20, x, ("plain", "lclip", "sdark")[x % 3])
+    return grid
+
+
 def limits_merged_labels_freed():
     """124 specks joined by one row, so every label but two is merged away, then 125 bars open at once, the most
     that LABELS = 128 allows. A merged-away label that is never freed makes the last bar fall back (cause 0)."""
@@ -812,6 +828,10 @@ def case_limits():
         for column in (0, 1):
             case.add_two_pass(config, recipe_quads(kind_grid(32, 256), config, rng))
             case.add_two_pass(config, recipe_quads(limits_request_pair(rng, delay, column), config, rng))
+
+    # a merge's table reads split by a new label's clear
+    case.add_two_pass(config, recipe_quads(limits_loser_held(np.random.default_rng(107)), config,
+                                           np.random.default_rng(108)))
     return case
 
 
