@@ -589,9 +589,10 @@ def case_errors():
     two[3][row12 + 150] = True
     case.add(config, concat(pass_stream(grid, 0), stray_quads(4, rng), two))
 
-    # F2: pass one cut by the next frame's sof in row 10
+    # F2: pass one cut by the next frame's sof in row 10, at the column before the last but one, where a
+    # column count kept from the cut would end the next frame's first row after its second quad
     grid = recipe_quads(quiet_grid(rng, [1, 6]), config, rng)
-    case.add(config, cut(pass_stream(grid, 0), 0, 10 * wq + 37))
+    case.add(config, cut(pass_stream(grid, 0), 0, 10 * wq + wq - 2))
 
     # F3: new gains; pass two cut by the next frame's sof in row 15
     config3 = sized(config, 512, 64, gain_long=240, clip_level=3900)
