@@ -1710,6 +1710,18 @@ module aegaeon_dgs_tb;
     program_reference();
     run_reference(1, 7'h30, what);
 
+    // The acknowledgement of a transfer crosses two clk_ring stages, so the packet right behind a
+    // commit must still read busy.
+    what = "CONTROL read behind a commit";
+    wait_not_busy(what);
+    packet = ring_send(header(1, REG_CONTROL), 32'h1);
+    count  = ring_send(header(0, REG_CONTROL), 32'h0);
+    ring_wait(packet, state, data);
+    ring_wait(count, state, data);
+    if (state != REPLY_EXECUTED || data[1:0] != 2'b11)
+      fail($sformatf("%0s: reply %0d, CONTROL %08h, busy and committed expected", what, state, data));
+    wait_not_busy(what);
+
     // a commit while the status of a frame is on its way
     what = "commit during a status transfer";
     read_frames_ended(count);
