@@ -737,6 +737,24 @@ def limits_loser_held(rng):
     return grid
 
 
+def limits_label_112_numbered():
+    """112 specks in row 0, one label each, the last of them (label 112) the first region of tile 7, so that the
+    equivalence table keeps number 7 for label 112 after the frame."""
+    grid = kind_grid(32, 256)
+    for x in list(range(0, 222, 2)) + [224]:
+        put(grid, 0, x, "plain")
+    return grid
+
+
+def limits_one_region_a_tile(rng):
+    """One region in each of the eight tiles, numbers 0 to 7 in tile order, tile 7's short. Fewer than 112 labels
+    are taken, so a label of the frame before that is never allocated here must stay out of every close."""
+    grid = kind_grid(32, 256)
+    for tx in range(8):
+        blob(grid, range(4, 7), range(32 * tx + 8, 32 * tx + 12), ("medium", "long", "short")[tx % 3], rng)
+    return grid
+
+
 def limits_merged_labels_freed():
     """124 specks joined by one row, so every label but two is merged away, then 125 bars open at once, the most
     that LABELS = 128 allows. A merged-away label that is never freed makes the last bar fall back (cause 0)."""
@@ -833,6 +851,11 @@ def case_limits():
     # a merge's table reads split by a new label's clear
     case.add_two_pass(config, recipe_quads(limits_loser_held(np.random.default_rng(107)), config,
                                            np.random.default_rng(108)))
+
+    # a label numbered in one frame and never allocated in the next
+    case.add_two_pass(config, recipe_quads(limits_label_112_numbered(), config, np.random.default_rng(109)))
+    case.add_two_pass(config, recipe_quads(limits_one_region_a_tile(np.random.default_rng(110)), config,
+                                           np.random.default_rng(111)))
     return case
 
 
