@@ -755,6 +755,26 @@ def limits_one_region_a_tile(rng):
     return grid
 
 
+def limits_late_labels():
+    """Label 83 on a short-dark bar and label 125 on a block P that loses a merge, both looked up from the row
+    buffer in the rows after the merge. P's last two rows are medium-clipped, so P joined to the long-clipped bar
+    Q (tile 7's region) is short. Bar 83 joined to them, or P's last rows left out, makes it long or medium."""
+    grid = kind_grid(32, 256)
+    for x in range(0, 224, 2):
+        put(grid, 0, x, "plain")
+    for x in range(0, 22, 2):
+        put(grid, 2, x, "plain")
+    for y in range(32):
+        put(grid, y, 164, "sdark")
+    for y in range(13):
+        put(grid, y, 250, "lclip")
+    for y in range(2, 13):
+        for x in range(240, 249):
+            put(grid, y, x, "mclip" if y > 10 else "plain")
+    put(grid, 10, 249, "plain")
+    return grid
+
+
 def limits_merged_labels_freed():
     """124 specks joined by one row, so every label but two is merged away, then 125 bars open at once, the most
     that LABELS = 128 allows. A merged-away label that is never freed makes the last bar fall back (cause 0)."""
@@ -856,6 +876,9 @@ def case_limits():
     case.add_two_pass(config, recipe_quads(limits_label_112_numbered(), config, np.random.default_rng(109)))
     case.add_two_pass(config, recipe_quads(limits_one_region_a_tile(np.random.default_rng(110)), config,
                                            np.random.default_rng(111)))
+
+    # labels 83 and 125 after a merge
+    case.add_two_pass(config, recipe_quads(limits_late_labels(), config, np.random.default_rng(112)))
     return case
 
 
