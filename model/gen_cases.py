@@ -762,8 +762,10 @@ def limits_late_labels():
     grid = kind_grid(32, 256)
     for x in range(0, 224, 2):
         put(grid, 0, x, "plain")
-    for x in range(0, 22, 2):
+    for x in range(30, 52, 2):
         put(grid, 2, x, "plain")
+    for x in (0, 2, 4):
+        put(grid, 3, x, "plain")
     for y in range(32):
         put(grid, y, 164, "sdark")
     for y in range(13):
