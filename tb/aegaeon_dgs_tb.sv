@@ -46,6 +46,7 @@ module aegaeon_dgs_tb;
   localparam int PROBE_QUADS      = 4;   // quads of a frame that is cut short on purpose
   localparam int RING_SYNC_CYCLES = 5;   // ring cycles after rst_ring_n rises by which the node must take words
   localparam int PIX_SYNC_CYCLES  = 4;   // clk_pix edges after rst_pix_n rises by which pix_in_ready must be 1
+  localparam int PIX_READY_FIRST  = 3;   // two synchronizer stages, then the ready flop
   localparam int RING_FIRST_PACKETS = 3; // packets sent from the first ring cycle after release, one must run
   localparam int STATUS_RING_CYCLES = 20;  // from the end of a frame to its status in the registers
   localparam int POLL_RING_CYCLES   = 10;  // how late a STATUS poll can see it
@@ -150,6 +151,7 @@ module aegaeon_dgs_tb;
 
   // Test mode bypasses the reset synchronizers, so the limits shrink to the first clock edge.
   int pix_ready_limit  = PIX_SYNC_CYCLES;
+  int pix_ready_first  = PIX_READY_FIRST;
   int ring_first_limit = RING_FIRST_PACKETS;
 
   aegaeon_dgs dut (
@@ -1178,6 +1180,9 @@ module aegaeon_dgs_tb;
     if (ready_edge_after_release > pix_ready_limit)
       fail($sformatf("%0s: pix_in_ready rose at clk_pix edge %0d after rst_pix_n, at most %0d allowed", what,
                      ready_edge_after_release, pix_ready_limit));
+    if (ready_edge_after_release < pix_ready_first)
+      fail($sformatf("%0s: pix_in_ready rose at clk_pix edge %0d after rst_pix_n, at least %0d expected",
+                     what, ready_edge_after_release, pix_ready_first));
     source_wait(2000, what);
     if (accepted_total - accepted_at_reset != PROBE_QUADS)
       fail($sformatf("%0s: %0d quads taken for %0d offered", what, accepted_total - accepted_at_reset, PROBE_QUADS));
@@ -1853,6 +1858,7 @@ module aegaeon_dgs_tb;
         case_name        = "small";
         test_mode        = 1'b1;
         pix_ready_limit  = 1;
+        pix_ready_first  = 1;
         ring_first_limit = 1;
       end
       "resets", "commit", "ring": case_name = "small";
