@@ -758,7 +758,9 @@ def limits_one_region_a_tile(rng):
 def limits_late_labels():
     """Label 83 on a short-dark bar and label 125 on a block P that loses a merge, both looked up from the row
     buffer in the rows after the merge. P's last two rows are medium-clipped, so P joined to the long-clipped bar
-    Q (tile 7's region) is short. Bar 83 joined to them, or P's last rows left out, makes it long or medium."""
+    Q (tile 7's region) is short. Bar 83 joined to them, or P's last rows left out, makes it long or medium.
+    Row 2 ends with 125 labels taken, and new regions start at quads 0, 2 and 4 of row 3, so both prefetched
+    labels are needed before the labels freed at that row end reach the prefetch."""
     grid = kind_grid(32, 256)
     for x in range(0, 224, 2):
         put(grid, 0, x, "plain")
