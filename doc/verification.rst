@@ -95,21 +95,24 @@ Runs
    * - small
      - the smallest frame, widths and heights that are not multiples of 64
    * - errors
-     - row length errors in both passes, early ``sof`` in pass one, waiting and pass two, dropped quads, pass two
-       without pass one (review S2)
+     - row length errors in both passes, early ``sof`` in pass one (at column Wq - 2), waiting and pass two, dropped
+       quads, pass two without pass one (review S2)
    * - resets
      - each reset alone in mid-traffic and both together, at 60 ns and random lengths, from a random start state, and
-       a transfer in the first cycle after each reset (review R4, S4)
+       a transfer in the first cycle after each reset, taken no earlier than the third ``clk_pix`` edge after
+       ``rst_pix_n`` rises (two synchronizer stages, then the ready flop) and no later than the fourth (review R4, S4)
    * - commit
      - each reset swept over every ring cycle of a commit transfer and of a status transfer
    * - ring
      - every packet kind, a ring reset in each cycle of a packet, lone headers and data words, bubbles, reset values
-       of every register (review R2)
+       of every register, a CONTROL read in the packet right behind a commit, which must see busy (review R2)
    * - limits
      - two number requests three rows apart as the first frame after reset, sums near the threshold, two waves of
        bars reaching the same label peak, 1,672 regions of which 14 take a creation number, merges across a tile
-       boundary with the tile's number request 1 to 4 quads later, and 12 pairs of requests 1 to 6 rows apart, each
-       after a frame without flagged quads
+       boundary with the tile's number request 1 to 4 quads later, 12 pairs of requests 1 to 6 rows apart, each
+       after a frame without flagged quads, a merge whose loser and survivor reads are split by new labels' entry
+       clears, a label numbered in one frame and not used in the next, and labels 83 and 125 read from the row
+       buffer after a merge, with 125 labels taken
    * - tall
      - one 512 x 1088 frame of 17 tile rows, with regions on both sides of the boundary between tile rows 15 and 16
        and every source and a range of coverages in tile row 16, which the second tile map bank holds
@@ -126,7 +129,7 @@ Results
 -------
 
 From signoff runs with ``--only lock,design,bench,coverage`` (``make bench``) and ``--only mutants`` with the default
-draw and with ``--seed 1`` (``make mutants``) on commit c144a48, whose RTL is revision 1.1's (run function-1.1):
+draw and with ``--seed 1`` (``make mutants``) on commit 26171ae, whose RTL is revision 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +155,7 @@ draw and with ``--seed 1`` (``make mutants``) on commit c144a48, whose RTL is re
      - 98.7%
      - 90%
    * - branches covered
-     - 96.8% (734 of 758)
+     - 97.0% (735 of 758)
      - 97.1%
      - 90%
    * - mutants caught over all modules, default draw
@@ -175,13 +178,56 @@ draw and with ``--seed 1`` (``make mutants``) on commit c144a48, whose RTL is re
 The second draw is in ``make mutants`` because it holds the revision's new logic that the default draw leaves out:
 the accumulator feed passing a numberless close, the numbered-close flag and the tile builder's answer issue, all
 caught. The default draw holds the number counter, the answer bank select and the full-queue check, also caught.
-A third draw (seed 2) on commit e31bbfc caught 20 of 30 over all modules (two more proved equivalent), under the bar
-of 26, and 15 of 20 in control logic. It is not in CI and is a listed miss. Most of its survivors lie in release
-1.0's logic: the configuration handshake, the apply unit's space count, the frame reset, the first stage of the pixel
-reset synchronizer, a register file's write clock, the cause counters' saturation, the closing flag, the row length
-check and labeler slots 83, 112 and 125. Two lie in logic that the revision changed: the hold of the merge loser's
-table entry between the loser's and the survivor's reads, which no run stalls, and the oldest entry of the table's
-write history.
+A third draw (seed 2) is not in CI. On commit e31bbfc it caught 20 of 30 over all modules and 15 of 20 in control
+logic. Each survivor that can change a defined output in a short run now has a test of its own, and the rerun of the
+draw on commit 26171ae shows each of them caught by the run named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 40 10
+
+   * - mutant
+     - change
+     - test
+     - caught by
+   * - 2
+     - merge loser's table entry not held between the loser's and the survivor's reads
+     - a merge read while new labels' entry clears pause the table reads every second cycle
+     - limits
+   * - 10
+     - CONTROL busy never set, so a commit is never refused
+     - a CONTROL read in the packet right behind a commit
+     - ring
+   * - 18
+     - first stage of the pixel reset synchronizer never reset
+     - ``pix_in_ready`` no earlier than the third ``clk_pix`` edge after ``rst_pix_n`` rises
+     - resets
+   * - 94
+     - column count kept across the first quad of a pass
+     - pass one cut by the next ``sof`` at column Wq - 2
+     - errors
+   * - 96
+     - label 83's root moved at every merge
+     - labels 83 and 125 read from the row buffer after a merge
+     - limits
+   * - 97
+     - label 83 never free
+     - 125 labels taken at a row end, new regions at quads 0, 2 and 4 of the next row
+     - limits
+   * - 108
+     - label 125's root never moved by a merge
+     - labels 83 and 125 read from the row buffer after a merge
+     - limits
+   * - 109
+     - label 112 a root from every frame start
+     - label 112 numbered in one frame and never allocated in the next
+     - limits
+
+On commit 26171ae the draw catches 23 of 30 over all modules (two more proved equivalent), still under the bar of 26,
+and 20 of 20 in control logic, so it stays a listed miss. Of its seven survivors, five change no defined output and
+two show only in cases outside the bench's time (below). The four new frames add 71,721 cycles to ``limits``
+(665,216 in all). Run one after another from the mutant build, the twelve runs took 17.4 s together, against the
+bench's budget of 40 s.
 
 Surviving mutants
 -----------------
@@ -212,6 +258,27 @@ Each survivor was read against the RTL. Those marked open change an output in so
 * Seed 1 10, the weight queue's head flag (dgs_fifo in dgs_apply): open, release 1.0 logic.
 * Seed 1 109, a label's retire flag held clear, so a label merged away is never freed: open. The live-label limit
   leaves spare labels, and no run needs every label after that label has been merged away.
+* Seed 2 23, the oldest write history entry left out of the corrected read (dgs_region_close): a table read issued
+  in cycle r sees every write committed up to r-2 and is corrected in cycle r+2, so only the writes committed in
+  r-1, r and r+1 can be missing, and the three newer entries hold them. The oldest entry landed before the read, so
+  the value is the same. The held loser entry, which waits across stalls, still uses all four entries.
+* Seed 2 30, the closing flag always set (dgs_region_close): the sweep starts on the frame end flag, which the
+  labeler raises for the last quad of pass one after the frame control has taken that quad and raised the closing
+  flag, so the closing flag is always set by then.
+* Seed 2 13, bit 4 of the apply unit's quad count left out of the space compare: the count stays at or below 10
+  (the space limit of 7 and the three quads that can still be taken after space falls), so bit 4 is always 0.
+* Seed 2 20, the write clock of accumulator file 2 inverted: a write lands half a cycle early, which changes only a
+  read of the same word issued in the cycle of the write. That read's record is taken from the copy of the previous
+  cycle's write in either case, and the word's other label keeps its lane under the write mask.
+* Seed 2 14, the frame units' reset copy held inactive: the normalizer's valid bits follow the input register,
+  whose own reset clears them within two cycles. The merge engine and tile builder keep running through a pixel
+  reset, and are cleared by the next frame's start before they take part in it. What they write into the macros
+  meanwhile is written again before the next frame reads it (equivalence entries at allocation, creation entries
+  at their first number, tile entries in pass one).
+* Seed 2 0, a carry bit of the scaled operand's dither (dgs_region_accum): open. It is used only when the operand is
+  shifted down by 4, which needs regions in the scaled range, reached only by the full-size cases.
+* Seed 2 29, a bit of the cause counters' saturation compare: open. The counters would stop at 65,531, and 65,531
+  frames with one cause are outside the bench's time.
 
 Full-size tests
 ---------------
