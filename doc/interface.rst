@@ -398,8 +398,10 @@ domain through a commit. Unused addresses read 0 and ignore writes. Unused bits 
      - bits 19:0 regions created in the last frame
 
 The register set written at 0x02 to 0x1F is the staging set. Writing CONTROL bit 0 while busy reads 0 copies the
-staging set into the committed set and starts its transfer to the pixel domain. A commit while busy is 1 is ignored,
-so software must poll busy first. The committed set changes only by a commit and is held stable during every transfer.
+staging set into the committed set and starts its transfer to the pixel domain. Busy is 1 from the commit until the
+pixel domain acknowledges the transfer, which takes at least two ``clk_ring`` cycles, so a read of CONTROL in the packet
+right behind a commit returns busy and committed both 1. A commit while busy is 1 is ignored, so software must poll
+busy first. The committed set changes only by a commit and is held stable during every transfer.
 The pixel domain keeps the last set that it received and takes it for a frame at the first quad of pass one. Both
 passes of a frame use that set, even if a new set arrives during the frame. STATUS, CAUSES, CAUSE_COUNT, NUMBERS and
 REGIONS are updated once at the end of every frame, including frames that end early, in the ring domain, at most 20 ring
@@ -445,7 +447,8 @@ of the other domain's handshake to see it and for the pipelines to clear.
 While a domain is in reset its ports accept nothing: ``pix_in_ready`` is 0 and ``hdr_out_valid`` is 0 under
 ``rst_pix_n``, and ``ring_out_valid`` is 0 with ring input dropped under ``rst_ring_n``. In the first cycle after a
 reset ends a source may offer a transfer, and the block takes it as soon as its ready rises: ``pix_in_ready`` rises at
-the second ``clk_pix`` edge after the synchronized reset releases (at most four edges after ``rst_pix_n`` rises), and the
+the second ``clk_pix`` edge after the synchronized reset releases (the third or fourth edge after ``rst_pix_n`` rises,
+never earlier), and the
 ring node accepts words from the first ``clk_ring`` edge after its synchronized release.
 
 In test mode (``test_mode`` = 1) the reset synchronizers are bypassed: with ``scan_en`` = 0, ``pix_in_ready`` is 1 at

@@ -1,7 +1,7 @@
 release-1.0: make signoff of both levels from a clean checkout
 ===============================================================
 
-The repository was cloned into an empty folder with the locked limits beside it (``../shared/lock``), with an empty
+The repository was cloned into an empty folder with the locked limits beside it, with an empty
 build folder, and sign-off of both levels was run, then ``make views`` and ``make views-eco``. Attempts 1 to 4 ran in
 one clone. Each of the first three stopped on a fault of the project's own files, which was fixed at its cause and
 committed, and the clone was fast-forwarded to the fix before ``make signoff`` was run again, keeping the stages
