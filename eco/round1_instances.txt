@@ -1,219 +1,126 @@
 # ECO round 1 at 1,111 ps: instance, old cell, new cell.
 # Written by eco/vt_swap.tcl (make eco), sorted by instance; make eco fails when a rebuilt round differs.
-hold16152 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
-place10496 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-place11404 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-place11407 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-place11423 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-place11424 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-place11425 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-place11426 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-place11444 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-place11469 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
-place11471 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-place11481 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-place11483 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-rebuffer16011 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_frame_ctrl/_2454_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2474_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2479_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2482_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2483_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2486_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2490_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2563_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2565_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2567_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2575_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
-u_frame_ctrl/_2576_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+place11928 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+place12044 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+place12045 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+place12055 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+place12075 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+place12076 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+place12078 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+place12110 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+place12118 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+place12123 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_apply/u_out_queue/place10034 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+u_apply/u_weights/_4081_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
+u_apply/u_weights/_4655_ XNOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_SL
+u_apply/u_weights/place12226 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_apply/u_weights/place12227 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+u_frame_ctrl/_2558_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
 u_frame_ctrl/_2581_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2590_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_frame_ctrl/_2599_ INVx2_ASAP7_75t_L INVx2_ASAP7_75t_SL
-u_frame_ctrl/_2601_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
-u_frame_ctrl/_2602_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
-u_frame_ctrl/_2604_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
-u_frame_ctrl/_2682_ INVx3_ASAP7_75t_R INVx3_ASAP7_75t_SL
-u_frame_ctrl/_2683_ INVx2_ASAP7_75t_L INVx2_ASAP7_75t_SL
-u_frame_ctrl/_2943_ INVx3_ASAP7_75t_R INVx3_ASAP7_75t_SL
-u_frame_ctrl/_2945_ INVx3_ASAP7_75t_R INVx3_ASAP7_75t_SL
-u_frame_ctrl/_2949_ INVx3_ASAP7_75t_R INVx3_ASAP7_75t_SL
-u_frame_ctrl/_2954_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
-u_frame_ctrl/_2958_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
-u_mask/_2947_ XNOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_SL
-u_mask/_3031_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
-u_mask/_3141_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
-u_mask/_3264_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
+u_frame_ctrl/_2582_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
+u_frame_ctrl/_2587_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2588_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2589_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
+u_frame_ctrl/_2593_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2597_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2600_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2665_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2667_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2678_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
+u_frame_ctrl/_2683_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2691_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_frame_ctrl/_2706_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
+u_labeler/_18691_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_mask/_2925_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
 u_mask/_3271_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_mask/_3279_ AOI211x1_ASAP7_75t_L AOI211x1_ASAP7_75t_SL
-u_mask/_3407_ NOR3x1_ASAP7_75t_L NOR3x1_ASAP7_75t_SL
-u_mask/_3635_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_mask/_3648_ OR2x2_ASAP7_75t_L OR2x2_ASAP7_75t_SL
-u_mask/_3650_ AOI221x1_ASAP7_75t_L AOI221x1_ASAP7_75t_SL
-u_mask/_4358_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
-u_mask/_4401_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
-u_mask/_4403_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
-u_mask/_4404_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
-u_mask/_4407_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
-u_mask/_4446_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_mask/_4551_ OA221x2_ASAP7_75t_L OA221x2_ASAP7_75t_SL
-u_mask/_4567_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
-u_mask/_4568_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL
-u_mask/_4654_ OR4x1_ASAP7_75t_L OR4x1_ASAP7_75t_SL
-u_mask/_4655_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
 u_mask/_4779_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
 u_mask/_4785_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
-u_mask/_4882_ OR4x1_ASAP7_75t_L OR4x1_ASAP7_75t_SL
-u_mask/place10413 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_mask/place10415 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
-u_mask/place10506 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_mask/place9346 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_normalize/_09243_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_normalize/_09262_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_normalize/_09267_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_normalize/_09268_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_normalize/_09301_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_normalize/_09302_ INVx2_ASAP7_75t_L INVx2_ASAP7_75t_SL
-u_normalize/_09303_ INVx2_ASAP7_75t_L INVx2_ASAP7_75t_SL
-u_normalize/_09319_ INVx2_ASAP7_75t_R INVx2_ASAP7_75t_SL
-u_normalize/_09320_ INVx2_ASAP7_75t_L INVx2_ASAP7_75t_SL
-u_normalize/_09326_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_normalize/_09340_ INVx2_ASAP7_75t_L INVx2_ASAP7_75t_SL
-u_normalize/_09341_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_normalize/_10075_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_mask/_4809_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
+u_normalize/_09325_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
 u_normalize/_10204_ AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_SL
+u_normalize/_10218_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
 u_normalize/_10291_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL
+u_normalize/_10519_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_10529_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_10598_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_10602_ XNOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_SL
+u_normalize/_10608_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
 u_normalize/_10612_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_10655_ XNOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_SL
 u_normalize/_10789_ AO32x1_ASAP7_75t_L AO32x1_ASAP7_75t_SL
-u_normalize/_10879_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
-u_normalize/_10938_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_normalize/_10943_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_normalize/_11153_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
+u_normalize/_11180_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
 u_normalize/_11236_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
-u_normalize/_11258_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_normalize/_11265_ AOI221x1_ASAP7_75t_L AOI221x1_ASAP7_75t_SL
 u_normalize/_11922_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_normalize/_11923_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_11946_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL
 u_normalize/_11947_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
 u_normalize/_11952_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
 u_normalize/_11975_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
 u_normalize/_11988_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_normalize/_11989_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_normalize/_12136_ OAI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_SL
 u_normalize/_12139_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
+u_normalize/_12517_ AOI211x1_ASAP7_75t_L AOI211x1_ASAP7_75t_SL
 u_normalize/_12561_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_normalize/_13213_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL
-u_normalize/_13321_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_normalize/_13594_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
+u_normalize/_13475_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_13481_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_13518_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
 u_normalize/_13619_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
 u_normalize/_13620_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_normalize/_14173_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_normalize/_14450_ AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_SL
+u_normalize/_13652_ AOI221x1_ASAP7_75t_L AOI221x1_ASAP7_75t_SL
+u_normalize/_14174_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_14256_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_14262_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_14328_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
+u_normalize/_14350_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+u_normalize/_14453_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
 u_normalize/_14471_ OA22x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL
-u_normalize/_14501_ AO31x2_ASAP7_75t_L AO31x2_ASAP7_75t_SL
-u_normalize/_14631_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
+u_normalize/_14485_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
 u_normalize/_14778_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
-u_normalize/_15856_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
-u_normalize/_16821_ OAI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_SL
-u_normalize/_17325_ AOI22x1_ASAP7_75t_L AOI22x1_ASAP7_75t_SL
+u_normalize/_15237_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_normalize/_15638_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL
+u_normalize/_16357_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_16530_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_16597_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/_16623_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+u_normalize/_16787_ AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_SL
+u_normalize/_16884_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
 u_normalize/_17333_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
-u_normalize/_17368_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_normalize/_17465_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
-u_normalize/_17501_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
 u_normalize/_17656_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
-u_normalize/_18066_ INVx3_ASAP7_75t_L INVx3_ASAP7_75t_SL
-u_normalize/_18067_ INVx8_ASAP7_75t_R INVx8_ASAP7_75t_SL
-u_normalize/place10029 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_normalize/place11257 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
-u_normalize/place11265 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_normalize/place11272 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
-u_normalize/place11274 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_normalize/place11282 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_normalize/place11283 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
-u_normalize/place11286 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_normalize/place11357 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
-u_normalize/place11359 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
-u_normalize/place11361 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_normalize/place11370 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
-u_normalize/place11379 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_normalize/place11448 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_normalize/place11459 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_normalize/place9775 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_normalize/rebuffer16013 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_region_accum/_11952_ INVx8_ASAP7_75t_L INVx8_ASAP7_75t_SL
-u_region_accum/_11994_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL
-u_region_accum/_11997_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_normalize/place10376 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place11907 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place11913 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place11919 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_normalize/place11922 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+u_normalize/place11926 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+u_normalize/place11930 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_normalize/place11932 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place11936 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place11937 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+u_normalize/place11941 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_normalize/place11942 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_normalize/place12017 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_normalize/place12021 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+u_normalize/place12026 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_normalize/place12028 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place12029 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+u_normalize/place12032 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+u_normalize/place12035 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+u_normalize/place12060 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place12089 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place12105 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/place12125 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_normalize/rebuffer16631 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_region_accum/_11947_ INVx8_ASAP7_75t_R INVx8_ASAP7_75t_SL
+u_region_accum/_11952_ INVx11_ASAP7_75t_L INVx11_ASAP7_75t_SL
+u_region_accum/_11978_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
+u_region_accum/_11979_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
 u_region_accum/_11998_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
-u_region_accum/_12021_ AOI211x1_ASAP7_75t_L AOI211x1_ASAP7_75t_SL
-u_region_accum/_12100_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_region_accum/_12102_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_region_accum/_12116_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
-u_region_accum/_12387_ OR4x1_ASAP7_75t_L OR4x1_ASAP7_75t_SL
-u_region_accum/_12390_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_region_accum/_12391_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
-u_region_accum/_12510_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_region_accum/_12511_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
-u_region_accum/_12603_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL
-u_region_accum/_12676_ AOI221x1_ASAP7_75t_L AOI221x1_ASAP7_75t_SL
-u_region_accum/_12686_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_region_accum/_12687_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
-u_region_accum/_12691_ OA22x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL
-u_region_accum/_12694_ OAI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_SL
-u_region_accum/_12805_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_12814_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
-u_region_accum/_12815_ OR4x1_ASAP7_75t_L OR4x1_ASAP7_75t_SL
-u_region_accum/_12820_ AO31x2_ASAP7_75t_L AO31x2_ASAP7_75t_SL
-u_region_accum/_12907_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
-u_region_accum/_12911_ AND4x1_ASAP7_75t_L AND4x1_ASAP7_75t_SL
-u_region_accum/_13117_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
-u_region_accum/_13125_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
-u_region_accum/_13126_ AOI22x1_ASAP7_75t_L AOI22x1_ASAP7_75t_SL
-u_region_accum/_13141_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
-u_region_accum/_13142_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_13147_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
-u_region_accum/_13152_ AO32x1_ASAP7_75t_L AO32x1_ASAP7_75t_SL
-u_region_accum/_13153_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_13161_ AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_SL
-u_region_accum/_13164_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
-u_region_accum/_13166_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
-u_region_accum/_13167_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_13168_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_region_accum/_13175_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
-u_region_accum/_13176_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_13183_ OA31x2_ASAP7_75t_L OA31x2_ASAP7_75t_SL
-u_region_accum/_13184_ XOR2x2_ASAP7_75t_L XOR2x2_ASAP7_75t_SL
-u_region_accum/_13195_ AND5x1_ASAP7_75t_L AND5x1_ASAP7_75t_SL
-u_region_accum/_13201_ AND5x1_ASAP7_75t_L AND5x1_ASAP7_75t_SL
-u_region_accum/_13202_ AND5x1_ASAP7_75t_L AND5x1_ASAP7_75t_SL
-u_region_accum/_13203_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
-u_region_accum/_13205_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
-u_region_accum/_13206_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-u_region_accum/_13207_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL
-u_region_accum/_13208_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_13328_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
-u_region_accum/_13344_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
-u_region_accum/_13347_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
-u_region_accum/_13374_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
-u_region_accum/_13488_ AOI221x1_ASAP7_75t_L AOI221x1_ASAP7_75t_SL
-u_region_accum/_13534_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_region_accum/_13592_ OR2x2_ASAP7_75t_L OR2x2_ASAP7_75t_SL
-u_region_accum/_14625_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
-u_region_accum/_15089_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
-u_region_accum/_15902_ OR2x2_ASAP7_75t_L OR2x2_ASAP7_75t_SL
-u_region_accum/_15903_ AO32x1_ASAP7_75t_L AO32x1_ASAP7_75t_SL
-u_region_accum/_15959_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
-u_region_accum/_15960_ OA221x2_ASAP7_75t_L OA221x2_ASAP7_75t_SL
-u_region_accum/_15961_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
-u_region_accum/_15991_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
-u_region_accum/_16230_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
-u_region_accum/_16268_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_region_accum/_16269_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
-u_region_accum/_16306_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_region_accum/_16307_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
-u_region_accum/_16308_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+u_region_accum/_12062_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
+u_region_accum/_13084_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+u_region_accum/_15804_ AO32x1_ASAP7_75t_L AO32x1_ASAP7_75t_SL
+u_region_accum/_16304_ OR4x1_ASAP7_75t_L OR4x1_ASAP7_75t_SL
+u_region_accum/_16305_ OAI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_SL
 u_region_accum/_16309_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
-u_region_accum/_16317_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
 u_region_accum/_16318_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_16328_ AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_SL
+u_region_accum/_16325_ OA222x2_ASAP7_75t_L OA222x2_ASAP7_75t_SL
 u_region_accum/_16329_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
 u_region_accum/_16330_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
 u_region_accum/_16331_ OR2x2_ASAP7_75t_L OR2x2_ASAP7_75t_SL
@@ -222,45 +129,86 @@ u_region_accum/_16361_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
 u_region_accum/_16379_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
 u_region_accum/_16381_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
 u_region_accum/_16382_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
-u_region_accum/_16385_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
-u_region_accum/_16389_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
 u_region_accum/_16393_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_16403_ AO31x2_ASAP7_75t_L AO31x2_ASAP7_75t_SL
-u_region_accum/_16405_ AO31x2_ASAP7_75t_L AO31x2_ASAP7_75t_SL
+u_region_accum/_16408_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
+u_region_accum/_16409_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
 u_region_accum/_16483_ AO31x2_ASAP7_75t_L AO31x2_ASAP7_75t_SL
 u_region_accum/_16487_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
 u_region_accum/_16493_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
 u_region_accum/_16494_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
 u_region_accum/_16495_ NOR2x2_ASAP7_75t_L NOR2x2_ASAP7_75t_SL
 u_region_accum/_16496_ AND4x2_ASAP7_75t_L AND4x2_ASAP7_75t_SL
-u_region_accum/_16497_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
-u_region_accum/_17350_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
+u_region_accum/_16507_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL
+u_region_accum/_16508_ AOI21x1_ASAP7_75t_L AOI21x1_ASAP7_75t_SL
+u_region_accum/_16643_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
+u_region_accum/_16680_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
+u_region_accum/_16681_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
+u_region_accum/_16690_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_region_accum/_16801_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+u_region_accum/_16802_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
+u_region_accum/_16805_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
+u_region_accum/_16809_ OA221x2_ASAP7_75t_L OA221x2_ASAP7_75t_SL
+u_region_accum/_16816_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
+u_region_accum/_16817_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+u_region_accum/_16857_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
+u_region_accum/_16858_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
+u_region_accum/_16861_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
+u_region_accum/_16862_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+u_region_accum/_16867_ AO31x2_ASAP7_75t_L AO31x2_ASAP7_75t_SL
+u_region_accum/_16868_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
+u_region_accum/_16939_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+u_region_accum/_16940_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
+u_region_accum/_16963_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
+u_region_accum/_16965_ AO32x1_ASAP7_75t_L AO32x1_ASAP7_75t_SL
+u_region_accum/_16975_ OA221x2_ASAP7_75t_L OA221x2_ASAP7_75t_SL
+u_region_accum/_17024_ OA31x2_ASAP7_75t_L OA31x2_ASAP7_75t_SL
+u_region_accum/_17071_ AO211x2_ASAP7_75t_L AO211x2_ASAP7_75t_SL
+u_region_accum/_17209_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+u_region_accum/_17250_ XOR2x2_ASAP7_75t_L XOR2x2_ASAP7_75t_SL
+u_region_accum/_17287_ AND5x1_ASAP7_75t_L AND5x1_ASAP7_75t_SL
+u_region_accum/_17288_ NAND3x1_ASAP7_75t_L NAND3x1_ASAP7_75t_SL
+u_region_accum/_17289_ OR4x1_ASAP7_75t_L OR4x1_ASAP7_75t_SL
+u_region_accum/_17291_ NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_SL
+u_region_accum/_17292_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
+u_region_accum/_17293_ XNOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_SL
+u_region_accum/_17347_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
+u_region_accum/_17348_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
+u_region_accum/_17352_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
 u_region_accum/_17353_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL
-u_region_accum/_17405_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
-u_region_accum/_17480_ AOI211x1_ASAP7_75t_L AOI211x1_ASAP7_75t_SL
-u_region_accum/_17812_ AOI211x1_ASAP7_75t_L AOI211x1_ASAP7_75t_SL
-u_region_accum/_21805_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
-u_region_accum/place10013 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
-u_region_accum/place10020 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_region_accum/place10021 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_region_accum/place10395 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_region_accum/place10960 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_region_accum/place10961 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
-u_region_accum/place10962 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
-u_region_accum/place10967 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
-u_region_accum/place10971 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_region_accum/place10972 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_region_accum/place10975 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
-u_region_accum/place10977 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
-u_region_accum/place8960 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_region_accum/place8978 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_region_accum/place8987 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_region_accum/place9142 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
-u_region_accum/place9143 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
-u_region_accum/place9144 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-u_region_accum/place9174 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_region_accum/place9190 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_region_accum/place9718 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
-u_region_accum/rebuffer16009 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
-u_region_close/_17646_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
-u_region_close/place11310 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+u_region_accum/_17585_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+u_region_accum/_17586_ OR3x1_ASAP7_75t_L OR3x1_ASAP7_75t_SL
+u_region_accum/_17630_ AO221x1_ASAP7_75t_L AO221x1_ASAP7_75t_SL
+u_region_accum/_17636_ AO21x1_ASAP7_75t_L AO21x1_ASAP7_75t_SL
+u_region_accum/_17677_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
+u_region_accum/_17678_ OA211x2_ASAP7_75t_L OA211x2_ASAP7_75t_SL
+u_region_accum/_17944_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
+u_region_accum/_17945_ AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+u_region_accum/_17950_ AOI221x1_ASAP7_75t_L AOI221x1_ASAP7_75t_SL
+u_region_accum/_17953_ OAI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_SL
+u_region_accum/_17955_ MAJx2_ASAP7_75t_L MAJx2_ASAP7_75t_SL
+u_region_accum/_22048_ OA21x2_ASAP7_75t_L OA21x2_ASAP7_75t_SL
+u_region_accum/_22527_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
+u_region_accum/_22533_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
+u_region_accum/_22535_ OR5x1_ASAP7_75t_L OR5x1_ASAP7_75t_SL
+u_region_accum/_22536_ OA31x2_ASAP7_75t_L OA31x2_ASAP7_75t_SL
+u_region_accum/place10275 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_region_accum/place10371 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
+u_region_accum/place10372 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+u_region_accum/place10638 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+u_region_accum/place11022 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+u_region_accum/place11023 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+u_region_accum/place11024 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_region_accum/place11629 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+u_region_accum/place11630 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+u_region_accum/place11639 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_region_accum/place11640 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_region_accum/place11641 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+u_region_accum/place11643 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+u_region_accum/place11646 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_region_accum/place11650 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
+u_region_accum/place9522 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+u_region_close/_23144_ AND3x1_ASAP7_75t_L AND3x1_ASAP7_75t_SL
+u_region_close/_26783_ NOR2x2_ASAP7_75t_L NOR2x2_ASAP7_75t_SL
+u_region_close/_26789_ OR2x2_ASAP7_75t_L OR2x2_ASAP7_75t_SL
+u_region_close/place9472 BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+u_region_close/place9473 BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL
