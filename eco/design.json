@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=shapes",
-      "+test=overflow",
+      "+test=numbers",
       "+test=frames",
       "+test=small",
       "+test=errors",
