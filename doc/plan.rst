@@ -172,6 +172,8 @@ numbers on demand, at most one for each tile (Creation numbers above). Its own r
 tile builder (N1), two queue entries in one cycle (N2), closes without a number (N3) and a separate 20-bit region
 count (N4).
 
+The RTL of revision 1.1 is frozen at commit 06546b5. Release 1.0's RTL was frozen at commit cbbf4b4.
+
 Units
 ~~~~~
 

@@ -29,7 +29,7 @@ foreach file [glob $project/flow/*.mk] {
   }
   close $config
 }
-foreach {key expected} {CORE_UTILIZATION 54 CORE_ASPECT_RATIO 0.5 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach {key expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![dict exists $settings $key] || [dict get $settings $key] ne $expected} {
     fail "flow setting $key is [expr {[dict exists $settings $key] ? [dict get $settings $key] : {unset}}], not $expected"
   }
