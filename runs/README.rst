@@ -9,7 +9,7 @@ after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` w
 ``aegaeon_dgs_eco``), from the databases of clean-01, eco-900-01 and release-1.0, which are the same. ``signoff_release_1_0.txt`` and
 ``signoff_eco_release_1_0.txt`` hold the verdict lines of release-1.0, ``signoff_fix_01.txt`` and
 ``signoff_eco_900_01.txt`` those of fix-01 and eco-900-01. ``timing_release_1_0.txt`` is a short excerpt of both
-revisions' timing at the hand-off.
+revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base's verdict lines of layout-1.1-01.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +231,16 @@ revisions' timing at the hand-off.
      - 110,110
      - 39,766 um2 (55.0%)
      - release_1_0.rst
+   * - layout-1.1-01
+     - 06546b5 (revision 1.1), flow of ceb32b3, working checkout
+     - ``make fix``, ``make signoff-base``, ``make eco`` and ``make signoff-eco``; base ``SIGNOFF FAIL``: rtl, goals
+       (die 42,075 um2), record
+     - +14.8 ps
+     - 0 ps
+     - see layout_1_1_01.rst
+     - +1.5 ps SS
+     - 0
+     - 0 router markers, 0 judged deck markers in 87 windows
+     - 112,185
+     - 40,263 um2
+     - layout_1_1_01.rst

@@ -9,66 +9,91 @@ one flat ASAP7 block, `aegaeon_dgs`, built with OpenROAD-flow-scripts, to be sig
 
 ![Routed 865 MHz layout: SRAM and register-file macros, cells by unit, M9 straps, signal pins](runs/routed.png)
 
-The routed 865 MHz block (`make routed-image`, from the fix stage's GDS): the eight 256 x 64 SRAMs along the south
+The routed 865 MHz block of release 1.0 (`make routed-image`, from the fix stage's GDS): the eight 256 x 64 SRAMs along the south
 edge, the five register files in the south-east corner, the standard cells coloured by unit, the M9 supply straps and
 the signal pins on the north and west edges.
 
 ## State
 
-Release 1.0 is commit 7fbf00a; the commits after it add its run's records. The block is **signed off at 865 MHz and
-at 900 MHz**. Run release-1.0 (attempt 5) cloned that commit into an empty folder, with the locked limits beside it,
-and ran `make release NUM_CORES=12` in 3 h 6 min. It rebuilt the block from the RTL to GDS, made the 900 MHz ECO on
-it, and gave `SIGNOFF PASS aegaeon_dgs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and
-`SIGNOFF PASS aegaeon_dgs_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with every own check
-and its spoiled input passing. It then wrote and read back the hand-off views of both revisions, whose timing equals
-the sign-off runs' at every mode and corner. Its databases equal those of the earlier runs clean-01 and eco-900-01,
-and of attempt 4, whose `make views` had stopped on a stage-stamp race that is now fixed (runs/release_1_0.rst).
-The table gives that run's figures. The RTL is frozen at commit cbbf4b4.
+Revision 1.1 is in the RTL, frozen at commit 06546b5. It gives a region a creation number only when the region first
+becomes a tile's region (design review S5, with the revision's own findings N1 to N4 in doc/design_review.rst), so a
+noisy frame with more than 3,072 regions no longer falls back unless it overflows the live labels. The status
+gives the creation numbers used (NUMBERS, 0x29) and the regions created (REGIONS, 0x2A, 20 bits), and the identifier
+reads 0x44475311 (doc/interface.rst, doc/integration.rst). The bench passes all 12 runs against the model (98.8% of
+lines, 97.0% of branches), `make mutants` passes both of its draws, and `make test-large` passes five full-size
+frames, among them 30,720 isolated specks and a frame that uses all 3,072 numbers (doc/verification.rst).
 
-The 900 MHz revision is made by `make eco` on the 865 MHz database: round 1 swaps 264 cells (0.24% of the placed
-cells) from LVT or RVT to SLVT, touching no wire, and `make eco` fails if a rebuilt round differs from the committed
-list `eco/round1_instances.txt`. Each level is held to its own locked limits (`clk_pix` 1.156 ns and 1.111 ns in
+The 1.1 base was laid out again at 865 MHz with the same pins, grid and clock plan in run layout-1.1-01
+(runs/layout_1_1_01.rst), in the working checkout on 12 threads. It is **not signed off**: `SIGNOFF FAIL
+aegaeon_dgs (not signed off): 26 passed; failed: rtl, goals, record`. Timing, hold, IR drop, power, DRC in the drawn
+windows and every other physical check passed (setup +14.8 ps at SS, hold +1.5 ps). The failures:
+
+* goals: the floorplan was still sized from 54% utilization, and 1.1's 1.5% more cells grew the die to 42,075 um2,
+  over the locked 41,600. The die and core are now given as release 1.0's (commit 30d698c), so the base must be laid
+  out again.
+* record: `runs/signoff.csv` holds release 1.0's figures; wire length and excepted endpoints moved outside their
+  bands. The record is to be taken from the release run of 1.1.
+* rtl: the check finds 3,917 of 13,156 registers of the final netlist whose next states differ from the RTL as it
+  reads it, while the final netlist equals the synthesized one (equiv) and every bench run passes on both netlists.
+  The cause is not yet found.
+
+The 900 MHz ECO was made on that base by `make eco`: round 1 swaps 212 cells to SLVT, committed as
+`eco/round1_instances.txt`. Its sign-off run passed frozen, slack at 1,111 ps, drc and routing, and had not ended
+when these figures were written (its rtl check was still running). The `scan_en` tree is now built from the placement as a tree of four
+buffer levels (449 buffers, 449 ps of insertion at SS) in place of release 1.0's chain of 36, and the flow times it
+against capture mode's budget instead of a false path. Synthesis gives the same netlist in any folder.
+
+**Release 1.1 is not made.** The base must be laid out again with the fixed outline, the rtl failure found and
+mended, the ECO round rebuilt on the new base, and then one `make release` from a fresh clone signs off both levels
+and writes both revisions' views. The table gives layout-1.1-01's figures beside release 1.0's.
+
+Release 1.0 is commit 7fbf00a, signed off at both levels by run release-1.0 (runs/release_1_0.rst). It stays
+buildable from its commit: clone the repository, `git checkout 7fbf00a`, put the locked limits beside the clone as
+for any release, and run `make release NUM_CORES=12` (3 h 6 min in release-1.0).
+
+The 900 MHz revision is made by `make eco` on the 865 MHz database: round 1 swaps cells from LVT or RVT to SLVT,
+touching no wire, and `make eco` fails if a rebuilt round differs from the committed list
+`eco/round1_instances.txt`. Each level is held to its own locked limits (`clk_pix` 1.156 ns and 1.111 ns in
 `func`), the die area is a locked goal, and the ECO's configuration freezes ports, logic, clock tree, placement,
-pins, outline and every routing and via layer, with a goal of at most 5% of the cells touched. Capture mode now times
-`scan_en` to every scan flop and clock gate at the test clock (runs/levels_01.rst). doc/integration.rst describes
-both revisions for chip integration.
+pins, outline and every routing and via layer, with a goal of at most 5% of the cells touched. Capture mode times
+`scan_en` to every scan flop and clock gate at the test clock. doc/integration.rst describes both revisions for chip
+integration; its timing, power and area figures are still release 1.0's.
 
 Still open:
 
-* DRC is judged in 394 of the die's 435 windows (90.6%) on each revision, with 0 judged markers. The check's draw
-  favours windows with signal wires, and the 41 windows left lie mostly over the SRAM band and along the die's
-  edges (runs/drc_draws_02.rst). The deck has not run on them.
-* The cell count, 110,110 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
+* Release 1.1 (above).
+* DRC on revision 1.1 is judged in the 87 windows of each sign-off run of layout-1.1-01, out of the die's 435.
+  Release 1.0 reached 394 windows over 28 draws. The check's own ranking of layout-1.1-01's base shows that seed 0
+  and 35 more draws would cover every window (runs/layout_1_1_01.rst); they wait for the final 1.1 databases.
+* The cell count, 112,185 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
   size-estimate).
-* Design review S5: creation numbers are not reused, so a frame that creates a 3,073rd region falls back however few
-  labels are live (`signoff/pending`, review-S5; doc/design_review.rst).
-* The `scan_en` tree is a chain of 36 buffers (3.66 ns at SS); it meets the 10 ns test clock with 2.17 ns to spare.
+* No bench run reaches cause 2 (queue overflow) on revision 1.1, and numbers of 1,024 and above are reached only by
+  the full-size cases. A third mutant draw (seed 2) catches 23 of 30 and stays under the bar; its survivors are
+  listed in doc/verification.rst.
 * Figures that involve the SRAMs rest on the kit's typical-only macro views and are estimates.
-* Yosys names 192 nets of `rtl/dgs_blend_pixel.v` after the source file's path, so netlists built in different
-  folders differ in those names. The layout is the same.
 
-| target (specification) | measured | run | state |
-|---|---|---|---|
-| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | release-1.0 | met |
-| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | release-1.0 | met |
-| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.24% of placed cells, goal met); SLVT 0.34%; frozen with every layer held | release-1.0 (ECO) | met |
-| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner; `scan_en` timed in capture, +2.17 ns setup at SS, +13.2 ps hold at FF | release-1.0 | met |
-| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | release-1.0, `make scan-shift` | met |
-| clock gating | three gated branches (pass one, apply, frame) | RTL | done |
-| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | release-1.0 | met |
-| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | release-1.0 | met |
-| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | release-1.0, `make figures` | met |
-| rectangle 2:1, long edge north, 54% starting utilization; die at most 41,600 um2 (locked at freeze) | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end; die 41,536.7 um2 | release-1.0, `make figures` | met |
-| stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | met |
-| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | met |
-| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | met |
-| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | met where checked; 41 windows not drawn |
-| pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | met |
-| one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | met |
-| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | met |
-| full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | met |
-| coverage 90% of lines and branches | 98.7% and 97.1% | release-1.0 | met (in CI) |
-| about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | over the estimate |
+| target (specification) | release 1.0 | run | revision 1.1, run layout-1.1-01 (not signed off) | state of release 1.0 |
+|---|---|---|---|---|
+| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | release-1.0 | +14.8 ps at SS, +175.1 ps at TT | met |
+| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | release-1.0 | +1.5 ps at SS, +4.0 ps at FF, every mode | met |
+| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.24% of placed cells, goal met); SLVT 0.34%; frozen with every layer held | release-1.0 (ECO) | 212 cells swapped (0.19% of placed cells); slack and frozen checks pass; not signed off | met |
+| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner; `scan_en` timed in capture, +2.17 ns setup at SS, +13.2 ps hold at FF | release-1.0 | met in every mode and corner; capture setup +4.21 ns at SS (worst path, `ring_in_sop`); `scan_en` tree of four buffer levels, 449 ps insertion at SS | met |
+| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | release-1.0, `make scan-shift` | chains 0 to 14 of 807 or 806 flops, chain 15 of 994; every chain shifts (`make scan-shift`) | met |
+| clock gating | three gated branches (pass one, apply, frame) | RTL | unchanged | done |
+| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | release-1.0 | 44.4 ps worst clock pin at TT | met |
+| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | release-1.0 | unchanged; signoff's sdc and constrained checks pass | met |
+| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | release-1.0, `make figures` | 0.17% (195 of 111,436 cells), `make figures` | met |
+| rectangle 2:1, long edge north, 54% starting utilization; die at most 41,600 um2 (locked at freeze) | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end; die 41,536.7 um2 | release-1.0, `make figures` | die 42,075 um2 from 54% utilization: goal failed; release 1.0's outline now fixed in the flow | met |
+| stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | passes in CI on the fixed outline | met |
+| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | routed on M2 to M7, no signal wire above M7 | met |
+| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | 1.23% on VDD, 1.35% on VSS (estimate) | met |
+| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in the 87 windows of the sign-off run | met where checked; 41 windows not drawn |
+| pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | 8 cycles | met |
+| one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | 1,000 | met |
+| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | 0 unknown samples, RTL and synthesized netlist (`make xcheck`) | met |
+| full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | five full-size cases, every output quad equal, among them 30,720 specks and all 3,072 numbers | met |
+| coverage 90% of lines and branches | 98.7% and 97.1% | release-1.0 | 98.8% and 97.0% | met (in CI) |
+| about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | 112,185 after synthesis | over the estimate |
 
 The block is one flat partition, so flat timing across a hierarchy does not apply. Power at the workload is 85.6 mW
 at TT (87.5 mW for the ECO), of which 66.3 mW is in the macros' Liberty and the specification's macro estimates. Figures that involve the
@@ -134,7 +159,7 @@ folder, this one command rebuilds every result of a release (3 h 6 min in releas
 
     make ci
 
-It runs `signoff run signoff/aegaeon_dgs.toml --only lock,design,bench,coverage` and `--only mutants` (the bench
-against the model's cases), the model's self-test, the flow through global placement with its gate on unconstrained endpoints, unmatched constraints,
+It runs `signoff run signoff/aegaeon_dgs.toml --only lock,design,bench,coverage` and `--only mutants` with the
+default draw and with `--seed 1` (the bench against the model's cases), the model's self-test, the flow through global placement with its gate on unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan check (also
 seen to fail on a spoiled floorplan). `.ci/run` installs what it needs and calls it.
