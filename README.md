@@ -45,7 +45,9 @@ against capture mode's budget instead of a false path. Synthesis gives the same 
 
 **Release 1.1 is not made.** The base must be laid out again with the fixed outline, the rtl failure found and
 mended, the ECO round rebuilt on the new base, and then one `make release` from a fresh clone signs off both levels
-and writes both revisions' views. The table gives layout-1.1-01's figures beside release 1.0's.
+and writes both revisions' views. The committed round list belongs to layout-1.1-01's base, so `make eco` fails
+on the new outline until the list is rebuilt. The table gives layout-1.1-01's figures (RTL of 06546b5, flow of
+ceb32b3) beside release 1.0's (commit 7fbf00a).
 
 Release 1.0 is commit 7fbf00a, signed off at both levels by run release-1.0 (runs/release_1_0.rst). It stays
 buildable from its commit: clone the repository, `git checkout 7fbf00a`, put the locked limits beside the clone as
