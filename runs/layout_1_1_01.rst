@@ -100,7 +100,14 @@ The 900 MHz ECO
 
 ``make eco`` on the fix stage's database swapped 212 cells to SLVT (207 from LVT, 5 from RVT; 0.19% of the 111,436
 placed cells), taking the flow's slack at 1,111 ps from -30.2 ps to +5.0 ps. The list is committed as
-``eco/round1_instances.txt``. The ECO level's sign-off run (``make signoff-eco``, started again at 15:58) had passed 27 checks when this record was written, among them frozen (24 of 24: ports, logic, clock tree, placement, pins and every layer held), slack (66 of 66 at 1,111 ps), drc, routing, gatesim and mutants. Its rtl check was still running, and its goals check holds the same die as the base's.
+``eco/round1_instances.txt``. The ECO level's sign-off run (``make signoff-eco``, started again at 15:58) gave::
+
+    SIGNOFF FAIL aegaeon_dgs_eco (not signed off): 27 passed; failed: rtl, goals, record; not applicable: antenna,
+    rebuilt, levels, faults
+
+frozen passed 24 of 24 (ports, logic, clock tree, placement, pins and every layer held), and slack passed 66 of 66 at
+1,111 ps. rtl failed as the base's did, goals on the same die (the touched-cell goal passed at 0.19%), and record on
+eco_touched_percent and excepted endpoints against release 1.0's figures (``runs/signoff_eco_layout_1_1_01.txt``).
 
 DRC draws
 ---------

@@ -38,8 +38,8 @@ windows and every other physical check passed (setup +14.8 ps at SS, hold +1.5 p
   The cause is not yet found.
 
 The 900 MHz ECO was made on that base by `make eco`: round 1 swaps 212 cells to SLVT, committed as
-`eco/round1_instances.txt`. Its sign-off run passed frozen, slack at 1,111 ps, drc and routing, and had not ended
-when these figures were written (its rtl check was still running). The `scan_en` tree is now built from the placement as a tree of four
+`eco/round1_instances.txt`. Its sign-off run gave `SIGNOFF FAIL aegaeon_dgs_eco (not signed off): 27 passed;
+failed: rtl, goals, record`, for the base's reasons; frozen and slack at 1,111 ps passed. The `scan_en` tree is now built from the placement as a tree of four
 buffer levels (449 buffers, 449 ps of insertion at SS) in place of release 1.0's chain of 36, and the flow times it
 against capture mode's budget instead of a false path. Synthesis gives the same netlist in any folder.
 
