@@ -58,14 +58,10 @@ module aegaeon_dgs #(
     wire rst_pix  = ~rst_pix_n_sync;
     wire rst_ring = ~rst_ring_n_sync;
 
-    // One registered copy of the pixel reset for each gated group keeps the fanout off the synchronizer
-    reg rst_one;
-    reg rst_two;
+    // One registered copy of the pixel reset keeps the fanout off the synchronizer; every unit takes it
     reg rst_frame;
 
     always @(posedge clk_pix) begin
-        rst_one   <= rst_pix;
-        rst_two   <= rst_pix;
         rst_frame <= rst_pix;
     end
 
@@ -211,7 +207,7 @@ module aegaeon_dgs #(
 
     dgs_mask #(.TAG_W(TAG_W)) u_mask (
         .clk            (gclk_one),
-        .rst            (rst_one),
+        .rst            (rst_frame),
         .cfg_clip_level (cfg_clip_level),
         .cfg_dark_level (cfg_dark_level),
         .cfg_threshold  (cfg_thresholds),
@@ -256,7 +252,7 @@ module aegaeon_dgs #(
         .TAG_W  (TAG_W)
     ) u_labeler (
         .clk          (gclk_one),
-        .rst          (rst_one),
+        .rst          (rst_frame),
         .frame_start  (frame_start),
         .k_valid      (k_valid),
         .k_flag       (k_flag),
@@ -299,7 +295,7 @@ module aegaeon_dgs #(
 
     dgs_region_accum #(.LABELS(LABELS)) u_region_accum (
         .clk         (gclk_one),
-        .rst         (rst_one),
+        .rst         (rst_frame),
         .frame_start (frame_start),
         .l_valid     (l_valid),
         .l_label     (l_label),
@@ -417,7 +413,7 @@ module aegaeon_dgs #(
     dgs_apply #(.TAG_W(TAG_W)) u_apply (
         .clk            (gclk_two),
         .clk_free       (clk_pix),
-        .rst            (rst_two),
+        .rst            (rst_frame),
         .rst_n          (rst_pix_n_sync),
         .scan_en        (scan_en),
         .scan_in        (scan_in[1]),
