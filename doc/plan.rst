@@ -172,7 +172,10 @@ numbers on demand, at most one for each tile (Creation numbers above). Its own r
 tile builder (N1), two queue entries in one cycle (N2), closes without a number (N3) and a separate 20-bit region
 count (N4).
 
-The RTL of revision 1.1 is frozen at commit 06546b5. Release 1.0's RTL was frozen at commit cbbf4b4.
+The RTL of revision 1.1 is frozen at commit 3eac573. It is the freeze of 06546b5 with one change: the top keeps one
+registered copy of the pixel reset for every unit, where it had three equal copies that synthesis merged into one. The
+rtl check of run layout-1.1-01 left the RTL's two extra copies without a partner and failed on 3,917 registers; with
+one copy the check passes on the whole synthesized netlist. Release 1.0's RTL was frozen at commit cbbf4b4.
 
 Units
 ~~~~~
