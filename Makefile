@@ -160,8 +160,12 @@ $(FIX_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/fix.sha
 	cp $(RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(FIX_RESULTS)/6_final.sdc
 
-$(FIX_RESULTS)/6_final.odb: $(FIX_RESULTS)/6_1_fill.odb
-	$(ORFS_FIX) do-6_report
+# The fix stage's final report first touches up setup and hold on the extracted database
+# (flow/fix_touch.tcl, which also sources the base's hook).
+$(eval $(call stage_stamp,fix_touch,flow/fix_touch.tcl flow/final_pre.tcl))
+
+$(FIX_RESULTS)/6_final.odb: $(FIX_RESULTS)/6_1_fill.odb $(STAMPS)/fix_touch.sha
+	$(ORFS_FIX) PRE_FINAL_REPORT_TCL=$(PROJECT)/flow/fix_touch.tcl do-6_report
 
 $(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_final.odb
 	$(ORFS_FIX) do-gds

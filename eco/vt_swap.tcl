@@ -40,7 +40,47 @@ report_worst_slack -min
 # which drops the wires of every net on a swapped cell, so this session only
 # chooses the swaps and eco/apply_swaps.tcl makes them on the routed database.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+# The resizer's last phase sizes cells up whatever the sequence says, so it is
+# left out; a size change would move wires.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Where the resizer's swaps leave an endpoint under the margin, every LVT or
+# RVT cell on its worst path goes to the SLVT cell of the same name and width.
+# Hold buffers keep their flavour, since they are there for their delay, and
+# the clock network is frozen.
+proc slvt_of {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} { return NULL }
+  set slvt [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$slvt eq "NULL" || [$slvt getWidth] != [$master getWidth]} { return NULL }
+  return $slvt
+}
+proc on_clock {inst} {
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 5 -sort_by_slack]
+  set swapped 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL" || [string match hold* [$inst getName]] || [on_clock $inst]} { continue }
+      set slvt [slvt_of [$inst getMaster]]
+      if {$slvt eq "NULL"} { continue }
+      $inst swapMaster $slvt
+      incr swapped
+    }
+  }
+  puts "path swaps, pass $pass: [llength $paths] endpoints under 5 ps, $swapped cells to SLVT"
+  if {$swapped == 0} { break }
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -73,7 +73,8 @@ foreach bterm [$block getBTerms] {
 # stayed under the 72 ps threshold of the time. A leaf whose worst register pin
 # passes 62 ps at the slow corner (about 56 ps at the typical one) gives its
 # farther half to a second BUFx12f fed from the same net as its own buffer, so
-# every register keeps its depth.
+# every register keeps its depth. On a branch net, which also feeds the next
+# level's buffers, every register moves.
 set leaf_split_ps 62
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set split 0
@@ -83,6 +84,7 @@ foreach net [$block getNets] {
   }
   set driver ""
   set loads {}
+  set branches 0
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -92,9 +94,16 @@ foreach net [$block getNets] {
     } elseif {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [$master getName]] && ![$master isBlock]} {
       lappend loads $iterm
       set worst [expr {max($worst, [get_property $pin slew_max])}]
+    } elseif {[$iterm isInputSignal]} {
+      incr branches
     }
   }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $loads] < 2 || $worst <= $leaf_split_ps} {
+  # The tree builder can hang a register on a branch net, among the next
+  # level's buffers (layout-1.1-02: u_labeler/s0_flag read 67.8 ps at the slow
+  # corner and 62.1 ps at the typical one there). Such registers all move to
+  # the new buffer, which keeps them at the branch's depth.
+  set branch_net [expr {$branches > 0 && [llength $loads] >= 1}]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $loads] < (2 - $branch_net) || $worst <= $leaf_split_ps} {
     continue
   }
   set driver_box [[$driver getInst] getBBox]
@@ -105,7 +114,8 @@ foreach net [$block getNets] {
     set box [$iterm getBBox]
     lappend ranked [list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $driver_x) + abs(([$box yMin] + [$box yMax]) / 2 - $driver_y)}] $iterm]
   }
-  set moved [lmap item [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $loads] / 2 - 1}]] {lindex $item 1}]
+  set farther [expr {$branch_net ? [llength $loads] - 1 : [llength $loads] / 2 - 1}]
+  set moved [lmap item [lrange [lsort -real -decreasing -index 0 $ranked] 0 $farther] {lindex $item 1}]
   set x 0
   set y 0
   foreach iterm $moved {
