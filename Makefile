@@ -162,9 +162,12 @@ $(FIX_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/fix.sha
 
 # The fix stage's final report first touches up setup and hold on the extracted database
 # (flow/fix_touch.tcl, which also sources the base's hook).
-$(eval $(call stage_stamp,fix_touch,flow/fix_touch.tcl flow/final_pre.tcl))
+# The extraction that it reads runs first, in a session that writes no database.
+$(eval $(call stage_stamp,fix_touch,flow/fix_extract.tcl flow/fix_touch.tcl flow/final_pre.tcl))
 
 $(FIX_RESULTS)/6_final.odb: $(FIX_RESULTS)/6_1_fill.odb $(STAMPS)/fix_touch.sha
+	$(ORFS_FIX) run RUN_SCRIPT=$(PROJECT)/flow/fix_extract.tcl RUN_LOG_NAME_STEM=6_1_extract
+	test -f $(FIX_RESULTS)/6_1_touch.spef
 	$(ORFS_FIX) PRE_FINAL_REPORT_TCL=$(PROJECT)/flow/fix_touch.tcl do-6_report
 
 $(FIX_RESULTS)/6_final.gds: $(FIX_RESULTS)/6_final.odb

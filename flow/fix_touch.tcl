@@ -4,8 +4,8 @@
 # global route, and the new wires move slack by several ps from what its
 # repair saw: in run layout-1.1-02 an SRAM address pin read -0.5 ps of hold
 # after a 6 ps margin, and a second pass read -8.8 ps of setup at SS after a
-# 12 ps margin. Here the rerouted database is extracted as the final report
-# extracts it, each corner reads its parasitics, and cells are swapped between
+# 12 ps margin. Here the rerouted database, extracted as the final report
+# extracts it, reads its parasitics for each corner, and cells are swapped between
 # threshold-voltage flavours of the same cell and width, which keeps every
 # wire and every pin:
 #   setup: each endpoint under the setup margin has the LVT and RVT cells of
@@ -21,9 +21,8 @@ source [file join [file dirname [info script]] final_pre.tcl]
 set ::touch_setup_ps 3
 set ::touch_hold_ps 2
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_touch.spef
+# The parasitics come from flow/fix_extract.tcl, run beforehand in a session
+# of its own; the swaps change no wire, so they stay valid.
 foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_1_touch.spef
 }

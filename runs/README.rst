@@ -9,7 +9,7 @@ after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` w
 ``aegaeon_dgs_eco``), from the databases of clean-01, eco-900-01 and release-1.0, which are the same. ``signoff_release_1_0.txt`` and
 ``signoff_eco_release_1_0.txt`` hold the verdict lines of release-1.0, ``signoff_fix_01.txt`` and
 ``signoff_eco_900_01.txt`` those of fix-01 and eco-900-01. ``timing_release_1_0.txt`` is a short excerpt of both
-revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base's verdict lines of layout-1.1-01.
+revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base's verdict lines of layout-1.1-01; layout-1.1-02's are quoted in its record.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +244,17 @@ revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base'
      - 112,185
      - 40,263 um2
      - layout_1_1_01.rst
+   * - layout-1.1-02
+     - 3eac573 (revision 1.1), flow of this table's commit, working checkout, release 1.0's outline
+     - ``make fix``, two passes of the fix stage, sign-off runs of both levels; first pass ``SIGNOFF FAIL``: slack
+       (hold -0.53 ps FF), clocks (62.1 ps), record, with rtl and goals passing; second pass stopped on lvs, drc
+       and electrical (GDS lost 16 wires)
+     - second pass: slack check passed in every mode and corner
+     - see layout_1_1_02.rst
+     - +5.2 ps in the flow after the 196-swap round
+     - second pass: met at sign-off
+     - 0
+     - first pass: 0 judged deck markers in 87 windows; second pass: five rules failed
+     - 112,388
+     - release 1.0's
+     - layout_1_1_02.rst

@@ -80,7 +80,8 @@ What failed
   equiv check (final netlist against the synthesized one) passed, and every bench run passed on both netlists
   (gatesim, 24 items), so the difference lies between the RTL as the check reads it and the synthesized netlist.
   Its cause has not been found. Release 1.0's rtl check passed on the same flow without the synthesis change that
-  cuts folders out of names. This is open.
+  cuts folders out of names. This is open. (Run layout-1.1-02 found the cause, the RTL's two extra copies of the
+  pixel reset, and passed the check with one copy: runs/layout_1_1_02.rst.)
 
 The ECO level's first sign-off run failed bench, coverage and mutants at once because ``eco/design.json`` still
 listed the removed ``overflow`` run. It was stopped, the list was brought in line with ``design.json``, and the run

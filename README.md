@@ -9,45 +9,45 @@ one flat ASAP7 block, `aegaeon_dgs`, built with OpenROAD-flow-scripts, to be sig
 
 ![Routed 865 MHz layout: SRAM and register-file macros, cells by unit, M9 straps, signal pins](runs/routed.png)
 
-The routed 865 MHz block of release 1.0 (`make routed-image`, from the fix stage's GDS): the eight 256 x 64 SRAMs along the south
-edge, the five register files in the south-east corner, the standard cells coloured by unit, the M9 supply straps and
-the signal pins on the north and west edges.
+The routed 865 MHz base of revision 1.1 (run layout-1.1-02, second pass of the fix stage; `make routed-image`, from
+the fix stage's GDS): the eight 256 x 64 SRAMs along the south edge, the five register files in the south-east
+corner, the standard cells coloured by unit, the M9 supply straps and the signal pins on the north and west edges.
 
 ## State
 
-Revision 1.1 is in the RTL, frozen at commit 06546b5. It gives a region a creation number only when the region first
-becomes a tile's region (design review S5, with the revision's own findings N1 to N4 in doc/design_review.rst), so a
-noisy frame with more than 3,072 regions no longer falls back unless it overflows the live labels. The status
-gives the creation numbers used (NUMBERS, 0x29) and the regions created (REGIONS, 0x2A, 20 bits), and the identifier
-reads 0x44475311 (doc/interface.rst, doc/integration.rst). The bench passes all 12 runs against the model (98.8% of
-lines, 97.0% of branches), `make mutants` passes both of its draws, and `make test-large` passes five full-size
-frames, among them 30,720 isolated specks and a frame that uses all 3,072 numbers (doc/verification.rst).
+Revision 1.1 is in the RTL, frozen at commit 3eac573 (doc/plan.rst gives the freeze and why it moved from 06546b5).
+It gives a region a creation number only when the region first becomes a tile's region (design review S5, with the
+revision's own findings N1 to N4 in doc/design_review.rst), so a noisy frame with more than 3,072 regions no longer
+falls back unless it overflows the live labels. The status gives the creation numbers used (NUMBERS, 0x29) and the
+regions created (REGIONS, 0x2A, 20 bits), and the identifier reads 0x44475311 (doc/interface.rst,
+doc/integration.rst). The bench passes all 16 items against the model, `make mutants` passes both of its draws, and
+`make test-large` passes five full-size frames, among them 30,720 isolated specks and a frame that uses all 3,072
+numbers (doc/verification.rst).
 
-The 1.1 base was laid out again at 865 MHz with the same pins, grid and clock plan in run layout-1.1-01
-(runs/layout_1_1_01.rst), in the working checkout on 12 threads. It is **not signed off**: `SIGNOFF FAIL
-aegaeon_dgs (not signed off): 26 passed; failed: rtl, goals, record`. Timing, hold, IR drop, power, DRC in the drawn
-windows and every other physical check passed (setup +14.8 ps at SS, hold +1.5 ps). The failures:
+The 1.1 base is laid out on release 1.0's outline in run layout-1.1-02 (runs/layout_1_1_02.rst), in the working
+checkout on 12 threads, with the flow of this commit. **It is not signed off.** The second pass met setup and hold in every mode and corner at sign-off (slack 66 of 66
+items), and its rtl check was not reached; its GDS lost 16 M2 wires and broke five deck rules, because the fix
+stage's new touch-up extracted the database in the session that then wrote it. The extraction now runs in a
+session of its own; that fix is not yet laid out and signed off.
 
-* goals: the floorplan was still sized from 54% utilization, and 1.1's 1.5% more cells grew the die to 42,075 um2,
-  over the locked 41,600. The die and core are now given as release 1.0's (commit 30d698c), so the base must be laid
-  out again.
-* record: `runs/signoff.csv` holds release 1.0's figures; wire length and excepted endpoints moved outside their
-  bands. The record is to be taken from the release run of 1.1.
-* rtl: the check finds 3,917 of 13,156 registers of the final netlist whose next states differ from the RTL as it
-  reads it, while the final netlist equals the synthesized one (equiv) and every bench run passes on both netlists.
-  The cause is not yet found.
+The rtl check, which failed in layout-1.1-01, passed in the first pass of layout-1.1-02 (7 of 7 items): the RTL had kept three equal registered copies of the pixel
+reset, which synthesis merged into one, and the check could not pair the two extra copies. The RTL now keeps one
+(commit 3eac573; runs/layout_1_1_02.rst gives the search). The first pass of layout-1.1-02 also found a hold miss of
+0.5 ps at an SRAM address pin and a clock pin at 62.1 ps of slew, both after the fix stage's full reroute, and an
+ECO round that the resizer could close only by sizing cells up. The fix stage now splits clock branch nets that carry
+a register, and touches up setup and hold on the extracted database by threshold-voltage swaps that keep every wire
+(`flow/fix_touch.tcl`); the ECO round leaves out the resizer's last phase and swaps the remaining paths' cells to
+SLVT itself. The round rebuilt on the second pass swaps 196 cells (0.17% of instances) and is committed as
+`eco/round1_instances.txt`; its sign-off waits for the mended base.
 
-The 900 MHz ECO was made on that base by `make eco`: round 1 swaps 212 cells to SLVT, committed as
-`eco/round1_instances.txt`. Its sign-off run gave `SIGNOFF FAIL aegaeon_dgs_eco (not signed off): 27 passed;
-failed: rtl, goals, record`, for the base's reasons; frozen and slack at 1,111 ps passed. The `scan_en` tree is now built from the placement as a tree of four
-buffer levels (449 buffers, 449 ps of insertion at SS) in place of release 1.0's chain of 36, and the flow times it
-against capture mode's budget instead of a false path. Synthesis gives the same netlist in any folder.
+The `scan_en` tree is built from the placement as a tree of four buffer levels (449 buffers, 445.0 ps of insertion
+at SS on the first pass of layout-1.1-02, against release 1.0's chain of 36 buffers and 3.66 ns), and the flow times
+it against capture mode's budget instead of a false path. Synthesis gives the same netlist in any folder.
 
-**Release 1.1 is not made.** The base must be laid out again with the fixed outline, the rtl failure found and
-mended, the ECO round rebuilt on the new base, and then one `make release` from a fresh clone signs off both levels
-and writes both revisions' views. The committed round list belongs to layout-1.1-01's base, so `make eco` fails
-on the new outline until the list is rebuilt. The table gives layout-1.1-01's figures (RTL of 06546b5, flow of
-ceb32b3) beside release 1.0's (commit 7fbf00a).
+**Release 1.1 is not made.** One `make release` from a fresh clone signs off both levels and writes both revisions'
+views; `runs/signoff.csv` is then taken from it. layout-1.1-02 has no complete sign-off run yet, so the table still
+gives layout-1.1-01's figures (RTL of 06546b5, flow of ceb32b3, old outline) beside release 1.0's (commit 7fbf00a);
+runs/layout_1_1_02.rst gives what layout-1.1-02 measured.
 
 Release 1.0 is commit 7fbf00a, signed off at both levels by run release-1.0 (runs/release_1_0.rst). It stays
 buildable from its commit: clone the repository, `git checkout 7fbf00a`, put the locked limits beside the clone as
@@ -64,10 +64,13 @@ integration; its timing, power and area figures are still release 1.0's.
 Still open:
 
 * Release 1.1 (above).
-* DRC on revision 1.1 is judged in the 87 windows of each sign-off run of layout-1.1-01, out of the die's 435.
-  Release 1.0 reached 394 windows over 28 draws. The check's own ranking of layout-1.1-01's base shows that seed 0
-  and 35 more draws would cover every window (runs/layout_1_1_01.rst); they wait for the final 1.1 databases.
-* The cell count, 112,185 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
+* DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. Release 1.0 reached
+  394 windows over 28 draws. The draw follows the signal wires, so the further seeds are chosen on the final 1.1
+  databases; none has been drawn on them yet.
+* The fix stage with its extraction in a session of its own (`flow/fix_extract.tcl`) has been started but not yet
+  signed off, and its split of slow clock leaves counts the tree builder's dummy loads as registers
+  (runs/layout_1_1_02.rst).
+* The cell count, 112,388 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
   size-estimate).
 * No bench run reaches cause 2 (queue overflow) on revision 1.1, and numbers of 1,024 and above are reached only by
   the full-size cases. A third mutant draw (seed 2) catches 23 of 30 and stays under the bar; its survivors are
