@@ -142,11 +142,13 @@ parasitics, power, gatesim, equiv, bench, coverage, placement, grid, crossings a
 The first pass's GDS, made the same way but without the hook, had passed lvs, drc and electrical. The hook extracted
 the database in the session that then wrote it: the final report writes its database before its own extraction,
 but the hook's extraction came earlier, and the written database (352 MB against the routed 294 MB) carried the
-extractor's objects and wire order into the GDS. The two readings of the flow that disagreed with a fresh session
-(-688.7 ps of setup inside the hook after the swaps, and -0.5 ps of hold in the final report's own timing file)
-came from that same session. The extraction now runs in a session of its own that writes only the SPEF
-(``flow/fix_extract.tcl``), and the hook reads it. That fix was started at the end of this run and its result is
-not recorded here; the base and the ECO round are to be signed off on it.
+extractor's objects and wire order into the GDS. The extraction now runs in a session of its own that writes only the SPEF (``flow/fix_extract.tcl``), and the hook
+reads it. That fix was run at the end of this run, up to the final report: the final database is 294 MB again, and
+the final report's own timing file now agrees with the fresh session (+5.4 ps of setup at SS, +3.4 ps of hold at FF,
+no failing endpoint), where the second pass's had read -0.5 ps of hold. The same seven swaps were made. Inside the
+hook the timer still reads -688.7 ps as the worst setup after the two RVT swaps, although a fresh session and the
+final report read +5.4 ps; the cause is not found, and the hook's decisions after an RVT swap rest on that timer.
+The GDS and the sign-off of both levels on this database are not recorded here.
 
 The ECO round rebuilt on the second pass's base swapped 196 cells (187 from LVT, 9 from RVT; 0.17% of the 116,855
 instances) and took the flow's slack at 1,111 ps from -39.6 ps to +5.2 ps with the resizer's swaps alone; the new

@@ -67,9 +67,10 @@ Still open:
 * DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. Release 1.0 reached
   394 windows over 28 draws. The draw follows the signal wires, so the further seeds are chosen on the final 1.1
   databases; none has been drawn on them yet.
-* The fix stage with its extraction in a session of its own (`flow/fix_extract.tcl`) has been started but not yet
-  signed off, and its split of slow clock leaves counts the tree builder's dummy loads as registers
-  (runs/layout_1_1_02.rst).
+* The fix stage with its extraction in a session of its own (`flow/fix_extract.tcl`) has been run to its final
+  report (setup +5.4 ps, hold +3.4 ps in the flow) but not signed off. Inside its touch-up the timer reads -688.7 ps
+  of setup after RVT swaps, where a fresh session reads +5.4 ps, for a cause not found; and its split of slow clock
+  leaves counts the tree builder's dummy loads as registers (runs/layout_1_1_02.rst).
 * The cell count, 112,388 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
   size-estimate).
 * No bench run reaches cause 2 (queue overflow) on revision 1.1, and numbers of 1,024 and above are reached only by
