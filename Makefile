@@ -35,7 +35,7 @@ ORFS_CORNERS = $(ORFS) CORNERS='slow fast'
 
 RTL_FILES      = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 # The flow reads flow.sdc and what it sources, never the sign-off modes' own files.
-SDC_FILES      = $(addprefix constraints/,clocks.sdc boundary.sdc pixel_stream.sdc ring.sdc scan.sdc crossings.sdc) flow/flow.sdc
+SDC_FILES      = $(addprefix constraints/,clocks.sdc boundary.sdc pixel_stream.sdc ring.sdc scan.sdc resets.sdc crossings.sdc) flow/flow.sdc
 FLOORPLAN_TCL  = flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_TCL      = flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/supplies.tcl
 CTS_TCL        = flow/cts_pre.tcl flow/cts_post.tcl flow/stage_timing.tcl

@@ -18,12 +18,17 @@ source $sdc_dir/boundary.sdc
 source $sdc_dir/pixel_stream.sdc
 source $sdc_dir/ring.sdc
 source $sdc_dir/scan.sdc
-source $sdc_dir/crossings.sdc
+source $sdc_dir/resets.sdc
+
+# ONE TEST CLOCK
+# The tester drives clk_pix and clk_ring from the same test clock in shift and
+# capture, so paths between them are timed as within one clock, setup and hold,
+# with no exception: a ring flop that changes at the capture edge must not reach
+# a pixel flop before that flop has taken the same edge, and the other way round.
 
 # SCAN ENABLE AGAINST THE RING CLOCK
 # The tester drives clk_ring from the same test clock. scan.sdc times scan_en
-# against clk_pix only, which leaves the ring-domain scan flops (chain 15) to
-# the asynchronous-crossing bound of crossings.sdc and without a hold check.
-# The same budget against clk_ring times them as the clk_pix flops are timed.
+# against clk_pix only. The same budget against clk_ring times the
+# ring-domain scan flops (chain 15) as the clk_pix flops are timed.
 set_input_delay {*}$ring_clock -max [expr {$clk_ring_period * 0.40}] -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]

@@ -13,4 +13,9 @@ source $sdc_dir/boundary.sdc
 source $sdc_dir/pixel_stream.sdc
 source $sdc_dir/ring.sdc
 source $sdc_dir/scan.sdc
-source $sdc_dir/crossings.sdc
+source $sdc_dir/resets.sdc
+
+# ONE TEST CLOCK
+# The tester drives clk_pix and clk_ring from the same test clock in shift and
+# capture, so paths between them are timed as within one clock, setup and hold,
+# with no exception.

@@ -8,7 +8,16 @@ source $sdc_dir/boundary.sdc
 source $sdc_dir/pixel_stream.sdc
 source $sdc_dir/ring.sdc
 source $sdc_dir/scan.sdc
-source $sdc_dir/crossings.sdc
+source $sdc_dir/resets.sdc
+
+# CLOCK CROSSINGS
+# Setup between the clocks is mission mode's bound (crossings.sdc). Hold
+# between them is left timed: both clocks rise at 0 here, so the hold check
+# between them is the zero-cycle check of the one test clock that drives both
+# in shift and capture, with the same clock tree, and the flow repairs it.
+set crossing_bound [expr {min($clk_pix_period, $clk_ring_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_pix]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_ring]
 
 # SCAN ENABLE
 # The flow times scan_en at the mission period, where its input delay would

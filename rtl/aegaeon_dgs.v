@@ -326,7 +326,7 @@ module aegaeon_dgs #(
     wire [11:0]  ct_cnum;
     wire [1:0]   ct_src;
 
-    dgs_region_close u_region_close (
+    dgs_region_close #(.LABELS(LABELS)) u_region_close (
         .clk             (gclk_frame),
         .rst             (rst_frame),
         .frame_start     (frame_start),

@@ -407,7 +407,7 @@ module dgs_frame_ctrl #(
                 wq_minus2  <= 11'd2046;
                 hq_minus2  <= 11'd1534;
             end
-            if (copy_valid) begin
+            if (copy_ok) begin
                 cfg_gain_short  <= copy_set[40:25];
                 cfg_gain_long   <= copy_set[56:41];
                 cfg_clip_level  <= copy_set[68:57];

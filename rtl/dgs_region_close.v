@@ -1,5 +1,7 @@
 // Merge, number and close engine: operation queue, equivalence table, scores, creation table and link sweep.
-module dgs_region_close (
+module dgs_region_close #(
+    parameter LABELS = 256
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         frame_start,
@@ -254,10 +256,10 @@ module dgs_region_close (
     // The engine reads the loser and then the survivor of a merge, or the label of a request or
     // a close, and writes a number taken by a survivor or given to a request.
 
-    reg  [7:0]  new_mem [0:3];               // new labels whose entry is still to be cleared
-    reg  [2:0]  new_write;
-    reg  [2:0]  new_read;
-    wire        new_any = (new_write != new_read);
+    // A new label's entry reads as empty until the engine writes it: a flop a label marks it fresh
+    // in the cycle the label is taken, so a new label costs no table cycle and no read waits.
+    localparam LABEL_W = $clog2(LABELS);
+    reg  [LABELS-1:0] fresh;
 
     reg         t_phase;                     // survivor read of a merge is next
     reg         r1_valid;
@@ -286,20 +288,20 @@ module dgs_region_close (
     wire [4:0]  cmd_count = cmd_write - cmd_read;
     wire        cmd_any   = (cmd_write != cmd_read);
 
-    // No entry is read while a new label's clear waits for the write port. A request or merge that
-    // names the new label is then read only after the clear is committed, which the history below
-    // covers, and the engine writes pause long enough for the clear to be committed.
+    // Every entry that names a new label entered the queue after the label was taken, so its read
+    // sees the fresh flop, or the engine's write to the entry made since, through the history.
     wire [18:0] table_entry = queue[q_table[4:0]];
     wire        table_any   = (q_table != q_write);
     wire        table_merge = (table_entry[18:17] == K_MERGE);
-    wire        table_read  = table_any & ~new_any & an_space & (cmd_count < 5'd14);
+    wire        table_read  = table_any & an_space & (cmd_count < 5'd14);
     wire [7:0]  table_label = (table_merge & t_phase) ? table_entry[8:1] : table_entry[16:9];
     wire        table_step  = ~table_merge | t_phase;
 
     wire [63:0] eqt_rdata;
 
     // A write reaches the table one cycle after it is committed. Values read before a recent
-    // commit are corrected from the history of the last four.
+    // commit are corrected from the history of the last four. Taking a label drops its writes from
+    // the history, which then holds only writes to the label's present region.
     function [12:0] latest;
         input [7:0]  label;
         input [12:0] entry;
@@ -317,7 +319,8 @@ module dgs_region_close (
 
     wire [31:0] hist_labels  = {hist_label[3], hist_label[2], hist_label[1], hist_label[0]};
     wire [51:0] hist_entries = {hist_entry[3], hist_entry[2], hist_entry[1], hist_entry[0]};
-    wire [12:0] read_now     = latest(r2_label, r2_entry, hist_labels, hist_entries, hist_valid);
+    wire [12:0] r2_stored    = fresh[r2_label[LABEL_W-1:0]] ? 13'd0 : r2_entry;
+    wire [12:0] read_now     = latest(r2_label, r2_stored, hist_labels, hist_entries, hist_valid);
     wire [12:0] loser_now    = latest(loser_label, loser_entry, hist_labels, hist_entries, hist_valid);
 
     wire        merge_done   = r2_valid & (r2_kind == 2'd1);
@@ -331,11 +334,10 @@ module dgs_region_close (
     wire        allocate     = request_done & ~read_now[12];
     wire        eng_write    = (merge_done & loser_older) | allocate;
     wire [12:0] eng_entry    = allocate ? {1'b1, created} : loser_now;
-    wire        new_write_go = new_any & ~eng_write;
 
-    wire        eqt_commit = eng_write | new_write_go;
-    wire [7:0]  eqt_wlabel = eng_write ? r2_label : new_mem[new_read[1:0]];
-    wire [12:0] eqt_wentry = eng_write ? eng_entry : 13'd0;
+    wire        eqt_commit = eng_write;
+    wire [7:0]  eqt_wlabel = r2_label;
+    wire [12:0] eqt_wentry = eng_entry;
     wire [63:0] eqt_wmask  = {48'd0, 16'hFFFF} << {wq_label[1:0], 4'd0};
 
     dgs_rf_64x64 eqt (
@@ -351,18 +353,28 @@ module dgs_region_close (
 
     wire [15:0] eqt_lane_r1 = eqt_rdata[{r1_label[1:0], 4'd0} +: 16];
 
+    // Taking a label wins over an engine write to it in the same cycle, which belongs to the
+    // label's previous region.
+    wire        take_label = l_valid & l_new;
+
+    integer fresh_index;
     always @(posedge clk) begin
-        if (l_valid && l_new)
-            new_mem[new_write[1:0]] <= l_label;
-        if (clear) begin
-            new_write <= 3'd0;
-            new_read  <= 3'd0;
-        end else begin
-            if (l_valid && l_new)
-                new_write <= new_write + 3'd1;
-            if (new_write_go)
-                new_read <= new_read + 3'd1;
-        end
+        for (fresh_index = 0; fresh_index < LABELS; fresh_index = fresh_index + 1)
+            if (clear || (take_label && l_label == fresh_index[7:0]))
+                fresh[fresh_index] <= 1'b1;
+            else if (eng_write && r2_label == fresh_index[7:0])
+                fresh[fresh_index] <= 1'b0;
+    end
+
+    // History valid bits after this cycle's commit, without the label taken in this cycle
+    wire [3:0]  hist_shifted = eqt_commit ? {hist_valid[2:0], 1'b1} : hist_valid;
+    wire [31:0] hist_labels_next = eqt_commit ? {hist_labels[23:0], eqt_wlabel} : hist_labels;
+    reg  [3:0]  hist_kept;
+    integer hist_index;
+    always @(*) begin
+        for (hist_index = 0; hist_index < 4; hist_index = hist_index + 1)
+            hist_kept[hist_index] = hist_shifted[hist_index] &
+                                    ~(take_label && hist_labels_next[hist_index*8 +: 8] == l_label);
     end
 
     always @(posedge clk) begin
@@ -386,8 +398,7 @@ module dgs_region_close (
             r1_valid <= table_read;
             r2_valid <= r1_valid;
             wq_valid <= eqt_commit;
-            if (eqt_commit)
-                hist_valid <= {hist_valid[2:0], 1'b1};
+            hist_valid <= hist_kept;
             an_valid <= request_done;
         end
         r1_kind  <= (table_entry[18:17] == K_CLOSE) ? 2'd2 : ((table_entry[18:17] == K_REQUEST) ? 2'd3 : {1'b0, t_phase});
@@ -491,7 +502,7 @@ module dgs_region_close (
 
     wire        engine_idle = (q_retire == q_write) && (q_accum == q_write) && (q_table == q_write) &&
                               !t_phase && !r1_valid && !r2_valid && !an_valid && accum_idle && !h_valid && !p_valid && !n_valid && !s_valid &&
-                              !c_valid && !src_any && !cmd_any && !rmw_write && !zero_any && !new_any && !wq_valid;
+                              !c_valid && !src_any && !cmd_any && !rmw_write && !zero_any && !wq_valid;
 
     wire        cmd_ready   = cmd_any & (~cmd_head[24] | src_any);
     wire        go_write    = rmw_write;

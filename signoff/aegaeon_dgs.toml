@@ -87,9 +87,11 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 scheme = "synchroniser"
 from = ["u_config_cdc*ring_alive*", "u_config_cdc*ring_toggle*", "u_config_cdc*pix_alive*", "u_config_cdc*pix_ack*",
         "u_status_cdc*pix_alive*", "u_status_cdc*pix_toggle*", "u_status_cdc*ring_alive*", "u_status_cdc*ring_ack*"]
+modes = ["func"]
 reason = "alive flags and toggles of the configuration and status handshakes, each through a two-stage dgs_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node*committed_set*", "u_status_cdc*pix_word*"]
-reason = "configuration set and status word, held stable and captured on a toggle that came through a synchronizer"
+from = ["u_config_cdc*ring_xfer*", "u_status_cdc*pix_word*"]
+modes = ["func"]
+reason = "configuration set in transfer and status word, held stable and captured on a toggle that came through a synchronizer"

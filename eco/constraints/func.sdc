@@ -13,4 +13,5 @@ source $sdc_dir/boundary.sdc
 source $sdc_dir/pixel_stream.sdc
 source $sdc_dir/ring.sdc
 source $sdc_dir/scan.sdc
+source $sdc_dir/resets.sdc
 source $sdc_dir/crossings.sdc
