@@ -25,10 +25,6 @@ source $sdc_dir/resets.sdc
 # capture, so paths between them are timed as within one clock, setup and hold,
 # with no exception: a ring flop that changes at the capture edge must not reach
 # a pixel flop before that flop has taken the same edge, and the other way round.
-
-# SCAN ENABLE AGAINST THE RING CLOCK
-# The tester drives clk_ring from the same test clock. scan.sdc times scan_en
-# against clk_pix only. The same budget against clk_ring times the
-# ring-domain scan flops (chain 15) as the clk_pix flops are timed.
-set_input_delay {*}$ring_clock -max [expr {$clk_ring_period * 0.40}] -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+# scan_en keeps its one budget against clk_pix (scan.sdc), which now reaches the
+# ring-domain scan flops (chain 15) too. A second budget against clk_ring would
+# ask scan_en to reach every clk_pix flop after the ring tree's earlier edge.

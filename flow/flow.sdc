@@ -25,12 +25,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_pix] -
 # falls at 40% of the 10 ns test clock and must reach every SE pin and clock
 # gate test enable by the next capture edge. A max delay from a port counts
 # the port's input delay, so that delay is added back to the capture budget,
-# and the flow then reads the capture-mode slack. Hold stays timed, so shift
-# paths get hold repair, against clk_ring as well as in capture mode.
+# and the flow then reads the capture-mode slack. Hold stays timed against
+# clk_pix's budget (scan.sdc), into both clocks' scan flops as in capture mode.
 set test_clock_period 10000
 set_max_delay [expr {$test_clock_period * (1 - 0.40) + $clk_pix_period * 0.40}] -from [get_ports scan_en]
-set_input_delay {*}$ring_clock -max [expr {$clk_pix_period * 0.40}] -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 
 # TEST MODE
 # test_mode is set before the test clocks start and held through shift and
