@@ -359,13 +359,13 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow through placement run side by side: make -j2.
-ci-function: model-test bench mutants
+ci-function: model-test bench mutants test-labels-256
 
 ci-flow: place check-floorplan check-floorplan-bad early
 
 ci:
 	$(MAKE) -j2 --no-print-directory ci-function ci-flow
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # OWN CHECKS
 # Targets that the signoff command does not measure. Each -bad target runs its
@@ -520,3 +520,22 @@ test-large: $(LARGE_DIR)/cases/done $(LARGE_SIM)
 	done; \
 	echo "test-large: $$(( $(words $(LARGE_CASES)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# LABELS = 256
+# The top at its largest label count, built on its own, runs the model's labels_256 case
+# (tests/cases), rows of specks up to the label limit. The bench itself runs LABELS = 128.
+LABELS_256_DIR = build/labels_256
+LABELS_256_SIM = $(LABELS_256_DIR)/obj/large_frame_tb
+
+.PHONY: test-labels-256
+
+$(LABELS_256_SIM): $(LARGE_TB) $(RTL_FILES) $(LARGE_LIBS) design.json | build-dir
+	mkdir -p $(LABELS_256_DIR)
+	$(PIN) verilator --binary --timing -O3 --x-assign fast --timescale 1ns/1ps -Wno-fatal -j 3 -GLABELS=256 \
+	  --top-module large_frame_tb --Mdir $(LABELS_256_DIR)/obj -o large_frame_tb \
+	  $(LARGE_TB) $(RTL_FILES) $(LARGE_LIBS) > $(LABELS_256_DIR)/verilator.log 2>&1 || { tail -20 $(LABELS_256_DIR)/verilator.log; exit 1; }
+
+test-labels-256: $(LABELS_256_SIM)
+	$(PIN) $(LABELS_256_SIM) +case=tests/cases/labels_256 > $(LABELS_256_DIR)/labels_256.log 2>&1; code=$$?; \
+	grep -E '^(frame|mismatch|tile|LARGE)' $(LABELS_256_DIR)/labels_256.log; \
+	[ $$code -eq 0 ] && grep -q '^LARGE PASS' $(LABELS_256_DIR)/labels_256.log && ! grep -q 'LARGE FAIL' $(LABELS_256_DIR)/labels_256.log

@@ -96,13 +96,18 @@ Runs
      - the smallest frame, widths and heights that are not multiples of 64
    * - errors
      - row length errors in both passes, early ``sof`` in pass one (at column Wq - 2), waiting and pass two, dropped
-       quads, pass two without pass one (review S2)
+       quads, pass two without pass one (review S2), and a committed set made invalid by an odd width, whose pass one
+       and pass two alone must run with the reset value of every register, gains, levels, weights and thresholds
+       included, not with the invalid set's
    * - resets
      - each reset alone in mid-traffic and both together, at 60 ns and random lengths, from a random start state, and
        a transfer in the first cycle after each reset, taken no earlier than the third ``clk_pix`` edge after
        ``rst_pix_n`` rises (two synchronizer stages, then the ready flop) and no later than the fourth (review R4, S4)
    * - commit
-     - each reset swept over every ring cycle of a commit transfer and of a status transfer
+     - each reset swept over every ring cycle of a commit transfer and of a status transfer, and a commit in the
+       packet behind a CONTROL read that executes 0 to 36 ring cycles after a pixel reset is asserted, which must
+       take effect after a read of busy 0 even when it meets the re-send of the committed set. A row of the new
+       width then shows no row length error
    * - ring
      - every packet kind, a ring reset in each cycle of a packet, lone headers and data words, bubbles, reset values
        of every register, a CONTROL read in the packet right behind a commit, which must see busy (review R2)
@@ -330,6 +335,17 @@ full-size cases. The stall came from a pair of regions whose number requests lie
 only when the label state was as after a reset. That pair is now the first frame of ``limits``.
 
 The full-size runs have no valid gaps or back-pressure, and no case tests the rounding near the 1/1024 limit.
+
+Label limit at LABELS = 256
+---------------------------
+
+The bench runs the default build, LABELS = 128, since its runs cannot set parameters. ``make test-labels-256`` builds
+the full-size testbench with ``-GLABELS=256``, which it passes to the top, and streams the model's ``labels_256``
+case through it (tests/cases, written for LABELS = 256). Its two 512 x 64 frames hold isolated specks in every
+second row, 126 a row (252 labels live) and then 127 and 126 in turn (253 live, the limit of LABELS - 3). Each row's
+closes meet the next row's new labels in the merge and close queue, so an engine that spends table cycles on new
+labels misses the row budget there and sets cause 2. Neither frame may fall back. The build and run take about 30 s
+on three cores.
 
 Gate level and own checks
 -------------------------

@@ -636,9 +636,12 @@ def run(stream, labels=LABELS_DEFAULT, engine_overflow=()):
             break
 
         frame = FrameStatus(start=start)
+        # Without a valid set a frame runs with the reset values. Cause 5 is set only when pass one starts,
+        # so a pass two without pass one reports cause 6 alone.
         config = config_at(stream, start)
         if config is None:
-            frame.causes |= 1 << CAUSE_NO_CONFIG
+            if not stream.pass_bit[start]:
+                frame.causes |= 1 << CAUSE_NO_CONFIG
             config = Config()
         config.check()
         frame.config = config

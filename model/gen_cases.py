@@ -174,11 +174,20 @@ def cut(part, first, last):
     return [array[first:last] for array in part]
 
 
+def committed_set(config):
+    """The set that a commit leaves in the pixel domain: None for a width or height outside its range or odd."""
+    try:
+        config.check()
+    except ValueError:
+        return None
+    return config
+
+
 class Case:
-    def __init__(self, name, labels=model.LABELS_DEFAULT):
+    def __init__(self, name, labels=None):
         self.name = name
-        self.labels = labels
-        self.frames = []   # (config, [raw, pass, sof, eol])
+        self.labels = labels       # None takes LABELS from the command line
+        self.frames = []           # (config, [raw, pass, sof, eol])
         self.overflowing = set()
 
     def add(self, config, quads, engine_overflow=False):
@@ -193,10 +202,11 @@ class Case:
         parts = [quads for _, quads in self.frames]
         raw, pass_bit, sof, eol = concat(*parts)
         starts = np.cumsum([0] + [len(p[0]) for p in parts])
-        commits = [(int(starts[i]), config) for i, (config, _) in enumerate(self.frames)]
+        commits = [(int(starts[i]), committed_set(config)) for i, (config, _) in enumerate(self.frames)]
         stream = model.Stream(raw, pass_bit, sof, eol, commits)
         overflow = [int(starts[i]) for i in sorted(self.overflowing)]
-        result = model.run(stream, labels=self.labels, engine_overflow=overflow)
+        labels = self.labels if self.labels is not None else model.LABELS_DEFAULT
+        result = model.run(stream, labels=labels, engine_overflow=overflow)
         if result.unfinished is not None:
             raise AssertionError("%s: a frame is left unfinished" % self.name)
         if len(result.frames) != len(self.frames):
@@ -611,6 +621,21 @@ def case_errors():
     # F6: pass two without pass one
     grid = scene_quads(config, rng, frame_index=1, blobs=3)
     case.add(config, pass_stream(grid, 1))
+
+    # F7 to F9: an odd width makes the committed set invalid, so its frames run with every register's reset
+    # value. Short, medium and long are equal in every pixel, which unity gains leave unflagged and the reset
+    # gains flag. F7, a pass one of three rows, is cut by F8, a pass two alone of two rows, which F9 cuts in turn.
+    invalid = sized(config, 513, 64, gain_short=1024, gain_long=1024, clip_level=1200, dark_level=500,
+                    score_weights=0x0101, thresholds=(50,) * 16)
+    reset_wq = model.Config().wq
+    equal = np.random.default_rng(61).integers(1100, 2500, size=(3, reset_wq, 1, 4))
+    equal = np.repeat(equal, 3, axis=2).astype(np.uint16)
+    case.add(invalid, pass_stream(equal, 0))
+    case.add(invalid, pass_stream(equal[:2], 1))
+
+    # F9: a valid set again
+    grid = recipe_quads(quiet_grid(rng, [4, 22]), config, rng)
+    case.add(config, concat(pass_stream(grid, 0), pass_stream(grid, 1)))
     return case
 
 
@@ -922,6 +947,32 @@ def case_tall():
     return case
 
 
+# LABELS = 256
+
+def specks_every_second_row(counts):
+    """Isolated specks in every second row of 256 quads, counts[i] of them in row 2i from column 0, so each row's
+    specks close at the end of the next row while the row after it starts new ones."""
+    grid = kind_grid(32, 256)
+    names = ["plain", "mclip", "lclip", "sdark"]
+    for i, count in enumerate(counts):
+        for k in range(count):
+            put(grid, 2 * i, 2 * k, names[(k + i) % len(names)])
+    return grid
+
+
+def case_labels_256():
+    """Specks up to the label limit of a LABELS = 256 build, run by its own testbench build.
+
+    126 specks in every second row keep 252 labels live, and rows of 127 and 126 keep 253, the limit
+    (LABELS - 3). Neither frame may fall back."""
+    case = Case("labels_256", labels=256)
+    config = sized(SHAPE_CONFIG, 512, 64)
+    rng = np.random.default_rng(140)
+    case.add_two_pass(config, recipe_quads(specks_every_second_row([126] * 16), config, rng))
+    case.add_two_pass(config, recipe_quads(specks_every_second_row([127, 126] * 8), config, rng))
+    return case
+
+
 # LARGE CASES (project tests, not the testbench)
 
 def case_full_frame():
@@ -991,7 +1042,7 @@ def case_every_number():
 
 
 BENCH_CASES = [case_workload, case_shapes, case_numbers, case_frames, case_small, case_errors, case_limits,
-               case_tall]
+               case_tall, case_labels_256]
 LARGE_CASES = [case_full_frame, case_review_region, case_comb_region, case_specks_frame, case_every_number]
 
 
@@ -1012,7 +1063,8 @@ def main():
             continue
         started = time.time()
         case = maker()
-        case.labels = arguments.labels
+        if case.labels is None:
+            case.labels = arguments.labels
         case.write(os.path.join(folder, name))
         print("  %.1f s" % (time.time() - started))
 

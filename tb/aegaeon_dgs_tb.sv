@@ -1526,6 +1526,66 @@ module aegaeon_dgs_tb;
     end
     cause_total_known = 0;
     run_reference(1, 7'h10, "frame after the status sweeps");
+
+    commit_after_pixel_reset();
+  endtask
+
+  // Set A, the reference set with another width, is in the pixel domain and set B, the reference set, is staged.
+  // A read of CONTROL and a commit in the packet behind it execute k ring cycles after a pixel reset is asserted,
+  // from inside the reset to past the re-send of the committed set that the pixel domain asks for.
+  task automatic commit_after_pixel_reset();
+    logic [31:0] width_a, width_b;
+    logic [31:0] control;
+    logic [31:0] data;
+    int          read_packet, commit_packet;
+    int          state;
+    int          count;
+    int          row_quads;
+    string       what;
+
+    width_b   = reference_set[REG_FRAME_WIDTH];
+    width_a   = width_b == 32'd4096 ? width_b - 32'd8 : width_b + 32'd8;
+    row_quads = int'(width_b) / 2;
+    for (int k = 0; k <= 36; k++) begin
+      what = $sformatf("commit behind a CONTROL read queued %0d ring cycles after a pixel reset is asserted", k);
+      reg_write(REG_FRAME_WIDTH, width_a);
+      commit(what);
+      reg_write(REG_FRAME_WIDTH, width_b);
+      ring_idle();
+
+      random_phase();
+      fork
+        begin
+          assert_pixel_reset(0);
+          release_after(60.0, 1, 0);
+        end
+        begin
+          repeat (k) @(negedge clk_ring);
+          read_packet   = ring_send(header(0, REG_CONTROL), 32'h0);
+          commit_packet = ring_send(header(1, REG_CONTROL), 32'h1);
+          ring_wait(read_packet, state, control);
+          if (state != REPLY_EXECUTED)
+            fail($sformatf("%0s: the CONTROL read was not executed", what));
+          ring_wait(commit_packet, state, data);
+        end
+      join
+
+      // After a read of busy 1 the commit may be ignored, so software commits again. After busy 0 it must
+      // take effect.
+      if (control[0])
+        commit(what);
+      else
+        wait_not_busy(what);
+      repeat (30) @(negedge clk_ring);
+
+      // one row of set B's width, which set A would end with a row length error
+      read_frames_ended(count);
+      source_load(reference_start, reference_start + row_quads);
+      source_wait(40000, what);
+      send_probe(what);
+      check_status_causes(count + 1, 7'h10, 7'h6F, {what, ": row of the committed width"});
+    end
+    run_reference(1, 7'h10, "reference frame after the commits behind a pixel reset");
   endtask
 
   // TEST: RING

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module large_frame_tb;
+module large_frame_tb #(
+  parameter int LABELS = 128
+);
 
   // RUN SETTINGS
   string  case_dir;
@@ -58,7 +60,9 @@ module large_frame_tb;
   logic [31:0]  ring_out_data;
   logic [15:0]  scan_out;
 
-  aegaeon_dgs dut (
+  aegaeon_dgs #(
+    .LABELS (LABELS)
+  ) dut (
     .clk_pix        (clk_pix),
     .clk_ring       (clk_ring),
     .rst_pix_n      (rst_pix_n),
