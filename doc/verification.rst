@@ -134,7 +134,8 @@ Results
 -------
 
 From signoff runs with ``--only lock,design,bench,coverage`` (``make bench``) and ``--only mutants`` with the default
-draw and with ``--seed 1`` (``make mutants``) on commit 26171ae, whose RTL is revision 1.1's:
+draw and with ``--seed 1`` (``make mutants``) on commit 337af6d, whose RTL is revision 1.1's with the mends of
+f75d2ef:
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +157,11 @@ draw and with ``--seed 1`` (``make mutants``) on commit 26171ae, whose RTL is re
      - 8 cycles
      - at most 9
    * - lines covered
-     - 98.8% (1,516 of 1,535)
+     - 98.8% (1,523 of 1,542)
      - 98.7%
      - 90%
    * - branches covered
-     - 97.0% (735 of 758)
+     - 97.0% (733 of 756)
      - 97.1%
      - 90%
    * - mutants caught over all modules, default draw
@@ -197,7 +198,8 @@ draw on commit 26171ae shows each of them caught by the run named below.
      - caught by
    * - 2
      - merge loser's table entry not held between the loser's and the survivor's reads
-     - a merge read while new labels' entry clears pause the table reads every second cycle
+     - a merge read while new labels' entry clears paused the table reads every second cycle. Since f75d2ef new
+       labels no longer pause the reads, and seed 2 has not been drawn again on it
      - limits
    * - 10
      - CONTROL busy never set, so a commit is never refused
@@ -284,6 +286,17 @@ Each survivor was read against the RTL. Those marked open change an output in so
   shifted down by 4, which needs regions in the scaled range, reached only by the full-size cases.
 * Seed 2 29, a bit of the cause counters' saturation compare: open. The counters would stop at 65,531, and 65,531
   frames with one cause are outside the bench's time.
+
+The draws placed no mutant in the logic that f75d2ef changed, so eight mutants of it were made by hand and each run
+through all twelve bench runs. Six were caught (the commit never waiting for the re-send, a transfer never marked as
+carrying a commit, a new label never marked fresh, the fresh mark never cleared by an engine write, a taken label's
+writes kept in the history, the frame control taking the invalid set's gains). Two survive:
+
+* The set in transfer reloaded in every ring cycle (dgs_config_cdc). The pixel side takes the set within about six
+  ``clk_pix`` cycles of the toggle, before the next ring edge, so at the specified clocks it takes the same value.
+  It would show only with ``clk_pix`` well below the ratio limit in doc/integration.rst.
+* An engine write winning over the taking of the same label in one cycle (dgs_region_close): open. We found no legal
+  frame in which a label is written and taken again in the same cycle, but that is not proved.
 
 Full-size tests
 ---------------
