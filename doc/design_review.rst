@@ -41,8 +41,8 @@ of revision 1.1 (S5 and N1 to N4) have no recorded result yet.
      - A pixel reset between frames loses the pixel copy of the configuration and nothing sends it again; a ring reset
        during a copy leaves a mix of old and reset bits.
      - major
-     - The pixel side asks for the committed set after its reset; a frame that starts first falls back (cause 5); a
-       copy cut by a ring reset is discarded.
+     - The pixel side asks for the committed set after its reset; a frame that starts first falls back (cause 5); each
+       transfer carries its own copy of the set, which a ring reset leaves as it is, so the pixel side keeps a whole set.
      - ``test=resets``: each reset alone, both together, at 60 ns, in each ring cycle of a commit transfer
    * - R5
      - ASAP7 scan flops have no reset and the only reset flop has no scan input, so asynchronously reset flops would

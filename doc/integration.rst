@@ -277,10 +277,23 @@ hold equals shift's.
 Clocks
 ------
 
-``clk_pix`` and ``clk_ring`` are asynchronous to each other, and every path between them inside the block ends in a
-synchronizer or in a register loaded under a synchronized handshake. Both clocks enter on the west edge. Each has its
-own tree inside the block, built to its registers and macros, with no mode multiplexer, so the test clock of shift
-and capture takes the same trees.
+In mission mode ``clk_pix`` and ``clk_ring`` are asynchronous to each other, and every path between them inside the
+block ends in a synchronizer or in a register loaded under a synchronized handshake. Both clocks enter on the west
+edge. Each has its own tree inside the block, built to its registers and macros, with no mode multiplexer, so the test
+clock of shift and capture takes the same trees. In shift and capture the tester drives both pins from the one test
+clock, so the paths between the two clocks are timed there as within one clock, setup and hold. The ring tree reaches
+its registers about 100 to 170 ps before the pixel tree at FF, and the flow delays the ring-to-pixel paths (the
+handshakes' first synchronizer stages and the 354-bit configuration copy) by hold buffers to match.
+
+The handshakes keep their rules at any ratio of the two clocks. In both directions the sending side loads the data
+with the toggle that starts a transfer and holds it until the acknowledge returns. A ring reset leaves the set in
+transfer as it is, and a pixel reset clears the status word on the same edge as the flag that the ring side checks
+before it uses the word, so neither side ever takes a mix of two words. The reset minimum of 60 ns must cover three
+cycles of each clock (two synchronizer stages and one late resolution), so both clocks must run above 50 MHz. The
+counts in ``clk_ring`` cycles that doc/interface.rst gives (busy after a commit, and the status and the set that
+arrive within 20 ring cycles) hold while ``clk_pix`` runs more than six times as fast as ``clk_ring``, because the
+pixel side then answers a transfer within six ``clk_pix`` cycles, less than one ring cycle. At 865 and 900 MHz against
+100 MHz the ratio is 8.7 and 9.
 
 The ISP's tree should balance each clock pin as a sink whose insertion delay is the mean arrival below. Two sources
 give it:
@@ -387,11 +400,13 @@ Port budgets
 
 Every minimum delay is 0. Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with
 5 fF. In the views' SDC each delay is tied (``-reference_pin``) to a register whose arrival is nearest the mean at
-every corner, so a budget counts from the mean arrival at the block's registers and not from its clock pin. Every
-stream port and ring output is registered next to its pin.
+every corner, so a budget counts from the mean arrival at the block's registers and not from its clock pin.
+``pix_in_data`` and every stream and ring output are registered next to their pins. ``pix_in_valid``, ``pix_in_sof``,
+``pix_in_eol`` and ``pix_in_pass`` reach the frame state logic of ``dgs_frame_ctrl``, and ``hdr_out_ready`` the output
+queue of ``dgs_apply``, before any register.
 
 The reset pins have no port budget. Inside the block each is bounded to one period of its own domain
-(``constraints/crossings.sdc``), and its release passes through a synchronizer, so the ISP need not time it.
+(``constraints/resets.sdc``), and its release passes through a synchronizer, so the ISP need not time it.
 
 Power and IR drop
 -----------------
@@ -558,5 +573,7 @@ Open items and estimates
   ``rtl/dgs_blend_pixel.v`` by their source line). The names are legal but differ between checkouts.
 * The SRAM and register-file macros have only typical timing views. They are used at every corner with a 10% derate
   instead of the cells' 5% (``constraints/clocks.sdc``), and the block's Liberty models carry the same arcs, so every
-  path through a macro is an estimate. Macro power is an estimate (Power above), and so is the IR drop.
+  path through a macro is an estimate. The signed-off slack of paths launched by a macro rests on this 1.1 times the
+  typical clock-to-output, not on the 1.5 times of the plan's stage budget, which would take up to about 87 ps more
+  (0.4 times the views' 218 ps). Macro power is an estimate (Power above), and so is the IR drop.
 

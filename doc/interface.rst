@@ -164,8 +164,10 @@ Port drivers and loads
 Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The exposure
 inputs arrive 40% of the ``clk_pix`` period after the clock, and the HDR outputs must be valid 45% of the period
 before the next edge (``hdr_out_ready`` also arrives at 45%). The ring ports have 5 ns of the 10 ns ring period
-outside the block. Every stream port and every ring output is registered next to its pin. The ring inputs pass through
-the node's decoding within their 5 ns before they reach a register, which leaves one cycle of latency through the node.
+outside the block. ``pix_in_data`` and every stream and ring output are registered next to their pins. ``pix_in_valid``,
+``pix_in_sof``, ``pix_in_eol`` and ``pix_in_pass`` reach the frame state logic of ``dgs_frame_ctrl``, and
+``hdr_out_ready`` the output queue of ``dgs_apply``, before any register. The ring inputs pass through the node's
+decoding within their 5 ns before they reach a register, which leaves one cycle of latency through the node.
 
 Frames and passes
 -----------------
@@ -204,7 +206,7 @@ The block steps through these states:
    * - waiting
      - 1
      - A quad with ``sof`` = 1 and ``pass`` = 1 starts pass two. A quad with ``sof`` = 1 and ``pass`` = 0 ends the
-       frame (cause 4) and starts the next one as in idle. A quad without ``sof`` is dropped and sets the sideband error.
+       frame (cause 4) and is held as for an early end. A quad without ``sof`` is dropped and sets the sideband error.
    * - pass two
      - 1, or 0 under back-pressure
      - Every quad is blended and sent. The pass ends after the last quad of row Hq-1.
@@ -214,17 +216,49 @@ The block steps through these states:
        ring domain and returns to idle.
 
 In pass one and pass two the block accepts a quad in every cycle in which ``pix_in_valid`` is 1, except in pass two
-while output back-pressure has filled its output queue. With the source always valid and the sink always ready,
+under output back-pressure. There ``pix_in_ready`` is 0 after edge t+1 exactly when, at edge t, 8 or more of the quads
+accepted before edge t have not been taken (a quad taken at edge t counts as taken). At most 10 quads are thus accepted
+and not yet taken, as many as the output queue holds. With the source always valid and the sink always ready,
 each pass runs at one quad a cycle, and each pass-two quad appears on the output at most 9 cycles (the design has 8)
 after the edge that accepted it.
 
 Row position and errors. The block counts the column x and row y of each quad. A row ends at the quad that has
 ``eol`` = 1 or at x = Wq-1, whichever comes first. If the two disagree, the row length error (cause 3) is set and
-the frame falls back, and counting goes on with the next row. A quad with ``sof`` = 1 in pass one or pass two
-ends the frame early (cause 4): the block holds that quad in its input register with ``pix_in_ready`` low, finishes
-the old frame (draining its output in pass two, or discarding its pass-one state), sends the old frame's status,
-and then takes the held quad as in idle. Every quad accepted before it is still delivered once, under the old
-frame's settings.
+the frame falls back, and counting goes on with the next row. A quad with ``sof`` = 1 in pass one or pass two, or with
+``sof`` = 1 and ``pass`` = 0 in waiting, ends the frame early (cause 4): the block holds that quad in its input
+register with ``pix_in_ready`` low, finishes the old frame (draining its output in pass two, or discarding its
+pass-one state), sends the old frame's status, and then takes the held quad as in idle. Every quad accepted before it
+is still delivered once, under the old frame's settings.
+
+Waits. While the block holds a quad or finishes a frame, ``pix_in_ready`` is 0. Counted from edge t, it is 1 again
+after edge t+n:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - wait
+     - edge t
+     - n
+   * - pass two without pass one, from idle
+     - accepts its first quad
+     - 20
+   * - early end in pass one
+     - accepts the held quad
+     - 65
+   * - early end in waiting
+     - accepts the held quad
+     - at most 7
+   * - early end in pass two
+     - the old frame's last output quad is taken
+     - at most 10
+   * - end of a frame after its last row
+     - the frame's last output quad is taken
+     - 2
+
+A held quad that starts a pass two without pass one adds 20 to its early end. A frame that ends less than six
+``clk_ring`` cycles after the one before it, which only a short pass two without pass one can do, also waits until the
+ring domain has taken the earlier frame's status.
 
 Fallback. A frame falls back when any cause below is set in pass one, when its configuration is not valid, or when
 its pass two has no pass one. Its pass two then applies the nominal merge alone (plan, Function). A row length error
@@ -232,14 +266,15 @@ in pass two applies the nominal merge from that quad to the end of the frame. ST
 whenever any of its causes is set. A frame without a valid configuration (cause 5) runs with the register reset values.
 After a row length error in pass one, the frame's NUMBERS and REGIONS and its causes 0 to 2 are not defined, because
 the labels of the missing quads are not defined. After cause 2, NUMBERS is not defined, because the queue may have
-dropped number requests. Every other status field is defined in both cases.
+dropped number requests. Every other status field is defined in both cases. NUMBERS of a frame that ends early in pass
+one is not defined either, because its status is sent 64 cycles after the early end whether or not every number
+request has been served.
 
 A frame within 4096 x 3072 uses at most 3,072 creation numbers (plan, Creation numbers), so the number of regions in a
 frame never makes it fall back. A frame of many isolated specks, such as noise, falls back for them only when it needs
 more than LABELS - 3 labels live at once (cause 0), however many regions it creates in all.
 
-The sideband error of a frame covers every quad dropped since the previous frame ended. Widths and heights outside
-the ranges above, or odd, give undefined results.
+The sideband error of a frame covers every quad dropped since the previous frame ended.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +364,8 @@ domain through a commit. Unused addresses read 0 and ignore writes. Unused bits 
      - CONTROL
      - RW
      - 0
-     - write bit 0 = 1: commit the staging set. Reads: bit 0 busy (a transfer to the pixel domain is in
-       progress), bit 1 committed (a commit has been made since the ring reset)
+     - write bit 0 = 1: commit the staging set. Reads: bit 0 busy (a commit that the pixel domain has not yet
+       acknowledged), bit 1 committed (a commit has been made since the ring reset)
    * - 0x02
      - FRAME_WIDTH
      - RW
@@ -398,14 +433,19 @@ domain through a commit. Unused addresses read 0 and ignore writes. Unused bits 
      - bits 19:0 regions created in the last frame
 
 The register set written at 0x02 to 0x1F is the staging set. Writing CONTROL bit 0 while busy reads 0 copies the
-staging set into the committed set and starts its transfer to the pixel domain. Busy is 1 from the commit until the
-pixel domain acknowledges the transfer, which takes at least two ``clk_ring`` cycles, so a read of CONTROL in the packet
-right behind a commit returns busy and committed both 1. A commit while busy is 1 is ignored, so software must poll
-busy first. The committed set changes only by a commit and is held stable during every transfer.
+staging set into the committed set, and a transfer carries it to the pixel domain. Each transfer takes its own copy of
+the committed set when it starts and holds it until the pixel domain acknowledges it. Busy is 1 from the commit until
+the pixel domain acknowledges the transfer that carries it, 3 or 4 ``clk_ring`` cycles after the commit, or up to 7 when
+the commit waits for the re-send after a pixel reset (below). A read of CONTROL in the packet right behind a commit
+therefore returns busy and committed both 1. A commit while busy is 1 is ignored, so software must poll busy first.
+While the pixel domain is in reset, busy is 0 and a commit is taken, and the set goes when the pixel domain asks for it
+after its reset. The committed set changes only by a commit, and the copy in transfer never changes during its
+transfer.
 The pixel domain keeps the last set that it received and takes it for a frame at the first quad of pass one. Both
 passes of a frame use that set, even if a new set arrives during the frame. STATUS, CAUSES, CAUSE_COUNT, NUMBERS and
 REGIONS are updated once at the end of every frame, including frames that end early, in the ring domain, at most 20 ring
-cycles after the frame ends.
+cycles after the frame ends. A frame ends when its last output quad is taken or, when it ends early, when
+``pix_in_ready`` rises again after the hold.
 
 Where two requests meet on one resource:
 
@@ -415,8 +455,10 @@ Where two requests meet on one resource:
 * A read of a status register in the cycle that a status transfer updates it returns either the old or the new set
   of values for that register. The order is free.
 * A new committed set that arrives in the pixel domain during a frame is held and used from the next frame on.
-* A pixel reset during a transfer discards the transfer; the ring side sends the committed set again once the pixel
-  domain asks for it after its reset.
+* A pixel reset during a transfer discards the transfer. Once the pixel domain asks after its reset, the ring side
+  re-sends the committed set, the latest commit included.
+* A commit while that re-send is in flight is taken at once, and its own transfer starts once the re-send is
+  acknowledged, so the pixel domain receives the re-sent set and then the new one. The re-send does not show as busy.
 
 Resets
 ------
@@ -433,14 +475,17 @@ of the other domain's handshake to see it and for the pipelines to clear.
      - effect
    * - ``rst_pix_n`` alone
      - ``pix_in_ready`` and ``hdr_out_valid`` fall at once. The frame in progress is abandoned without output or
-       status, every label, queue and table state is cleared, and the pixel domain's copy of the configuration becomes
-       invalid. The handshake state on both sides is cleared. The ring domain and its registers, the committed set
-       included, are untouched. Once the reset ends, the pixel domain asks for the committed set, which arrives within
-       20 ring cycles if a commit has been made. A frame that starts before it arrives falls back (cause 5).
+       status, every label, queue and table state is cleared, the sideband error of quads dropped before the reset
+       included, and the pixel domain's copy of the configuration becomes invalid. The handshake state on both sides
+       is cleared, so the status of a frame that ended less than 20 ring cycles before may be lost. The ring domain and
+       its registers, the committed set included, are untouched. Once the reset ends, the pixel domain asks for the
+       committed set, which arrives within 20 ring cycles if a commit has been made. A frame that starts before it
+       arrives falls back (cause 5).
    * - ``rst_ring_n`` alone
      - ``ring_out_valid`` falls at once and ring input is dropped. Every register returns to its reset value, the
-       committed set becomes invalid and busy clears. A transfer in either direction is discarded by the pixel domain,
-       which keeps its last complete copy. The pixel stream keeps running with that copy.
+       committed set becomes invalid and busy clears. A status in transfer is lost. A configuration transfer in flight
+       leaves the pixel domain with a whole set, either the one it carries or the copy held before, and the pixel stream
+       keeps running with that copy.
    * - both
      - both of the above. After both end, frames fall back (cause 5) until software commits a set.
 
@@ -448,15 +493,15 @@ While a domain is in reset its ports accept nothing: ``pix_in_ready`` is 0 and `
 ``rst_pix_n``, and ``ring_out_valid`` is 0 with ring input dropped under ``rst_ring_n``. In the first cycle after a
 reset ends a source may offer a transfer, and the block takes it as soon as its ready rises: ``pix_in_ready`` rises at
 the second ``clk_pix`` edge after the synchronized reset releases (the third or fourth edge after ``rst_pix_n`` rises,
-never earlier), and the
-ring node accepts words from the first ``clk_ring`` edge after its synchronized release.
+never earlier), and the ring node takes its first word at the first ``clk_ring`` edge after its synchronized release
+(the third or fourth edge after ``rst_ring_n`` rises, never earlier).
 
 In test mode (``test_mode`` = 1) the reset synchronizers are bypassed: with ``scan_en`` = 0, ``pix_in_ready`` is 1 at
 the first ``clk_pix`` edge after ``rst_pix_n`` rises, and a ring packet that starts in the first ``clk_ring`` cycle
 after ``rst_ring_n`` rises is executed.
 
 A commit of a width or height outside its range, or odd, makes the committed set invalid: the pixel domain then
-treats frames as having no valid configuration (cause 5). A pass two with no pass one is held in the input register,
-with ``pix_in_ready`` low for a few cycles, until the apply unit has fetched its first tile weights, and takes the
-configuration held at its first quad. Its causes 0 to 2, NUMBERS and REGIONS are not reported. STATUS bits 15:0 count
-frames ended, wrapping at 65,536.
+treats frames as having no valid configuration (cause 5). A pass two with no pass one is held in the input register
+until the apply unit has fetched its first tile weights (Waits), and takes the configuration held at its first quad. It
+never sets cause 5, and it runs with the register reset values when the pixel domain holds no valid set. Its causes 0
+to 2, NUMBERS and REGIONS read 0. STATUS bits 15:0 count frames ended, wrapping at 65,536.

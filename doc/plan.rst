@@ -172,10 +172,11 @@ numbers on demand, at most one for each tile (Creation numbers above). Its own r
 tile builder (N1), two queue entries in one cycle (N2), closes without a number (N3) and a separate 20-bit region
 count (N4).
 
-The RTL of revision 1.1 is frozen at commit 3eac573. It is the freeze of 06546b5 with one change: the top keeps one
-registered copy of the pixel reset for every unit, where it had three equal copies that synthesis merged into one. The
-rtl check of run layout-1.1-01 left the RTL's two extra copies without a partner and failed on 3,917 registers; with
-one copy the check passes on the whole synthesized netlist. Release 1.0's RTL was frozen at commit cbbf4b4.
+The RTL of revision 1.1 is frozen at commit f75d2ef. It keeps one registered copy of the pixel reset for every unit,
+so that the netlist's registers pair one to one with the RTL's, and it holds three mends of the freeze before it
+(3eac573): each configuration transfer carries its own copy of the committed set, so a commit is never lost to the
+re-send after a pixel reset; a new label's equivalence table entry reads empty through a flop instead of a clear that
+took table cycles; and a frame without a valid set takes every field's reset value. Release 1.0's RTL was frozen at commit cbbf4b4.
 
 Units
 ~~~~~
@@ -286,7 +287,7 @@ Merge and close engine
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The engine takes the queue's entries in order. For each root label the equivalence table holds its region's creation
-number and a number-valid bit, and a new label's entry is cleared to no number when the label is allocated.
+number and a number-valid bit, and a new label's entry reads as no number from its allocation on.
 
 * A request reads its root's entry. A valid number is reused, and otherwise the next number is allocated and written
   back as valid. The number goes to the tile builder with the request's tile column and tile row parity.
@@ -303,13 +304,14 @@ feed passes a request at once and a close only after its table read has shown wh
 table reads pause while 14 creation table commands wait or while four of the tile builder's eight answer places are
 taken.
 
-The equivalence table has a read and a write port, and a write lands one cycle after it is committed. Three writes
-share the port: the clear of a new label's entry, the number given by a request and the number that a survivor takes
-from its loser. The engine's two go first, and values read just before a recent write are corrected from the last four
-writes. The engine reads no entry while a clear waits, because a clear that lands after a request for the same label
-has been served would wipe the number. Every entry that names a new label entered the queue no earlier than the label's
-clear, so it is read after the clear is committed, and the history covers the rest. The engine's writes stop two
-cycles after its reads, so a clear waits at most three cycles.
+The equivalence table has a read and a write port, and a write lands one cycle after it is committed. Two writes share
+the port: the number given by a request and the number that a survivor takes from its loser. Values read just before a
+recent write are corrected from the last four writes. A new label's entry is not written at all. A flop a label
+(``fresh``) is set when the label is allocated and cleared by the engine's first write to the entry, and while it is set
+the entry reads as no number. A new label thus costs no table cycle, and the reads never wait for it. Every entry that
+names a new label entered the queue after the allocation, so its read sees the flop or, through the history, the
+engine's write made since. An allocation also drops the label's writes from the history, which then holds only writes
+to the label's present region.
 
 Tile builder
 ~~~~~~~~~~~~
@@ -516,7 +518,8 @@ Sizes and margins
      - 2,048 quads of 8-bit labels = 16,384 bits = 256 words of 64 bits. One word holds eight quads, so a row needs one
        read and one write every eight cycles on the single port, and the read is issued at least 16 cycles ahead.
    * - equivalence table
-     - 256 labels x 16 bits = 64 words of 64 bits, written under mask one label at a time.
+     - 256 labels x 16 bits = 64 words of 64 bits, written under mask one label at a time, and one ``fresh`` flop a
+       label.
    * - accumulators
      - 256 labels x (7 x 17 + 4) bits = 256 x 123 bits in 128 bits a label over four 128 x 64 register files. At
        LABELS = 128 half of the words are used.
@@ -532,20 +535,40 @@ Sizes and margins
        window of n quads in a row holds at most ceil(n/32) + 1 requests, and a quad can push a merge and a request
        together. The engine takes a merge in two equivalence table reads and two accumulator slots (and two creation
        table cycles when both regions are numbered), a request in one read, a numbered close in one read, one
-       accumulator slot and two creation table cycles, and a numberless close in one read. Closes stop when 16 entries
-       are in use. The stop is registered, so a merge, a request and one more close can still enter, and closes leave
-       at most 18 entries. The closes ahead drain at least one every two cycles (the creation table's rate), as fast
-       as merges arrive. A run of merges every second quad then keeps the table reads and the accumulator slots
-       exactly busy, so only its requests add to the queue. Inside such a run the quads' running sum carries from each
-       loser to its survivor, so the run makes no flush. A row holds at most LABELS - 4 = 124 merges, because each
-       removes a root and at most 125 labels are live, so the run spans at most 248 quads and 9 tile columns, 9
-       requests. The peak is 18 + 9 + 1 (the run's last merge) = 28 of 32 entries. With requests added, release 1.0's
-       stop at 24 would reach 26 + 9 + 1 = 36. Over a row, the row's merges and the closes sent in it all hold live
-       labels at the row end, so they number at most 125 together, and the row's table reads are at most 2 x 124 + 1 +
-       NTX. That passes the row length by one cycle at most (at 256 and 257 quads a row), and two consecutive rows
-       need at most 2 x 125 + 125 + 2 x NTX reads (a label merged away stays live to the next row end), well inside
-       the two rows that the row marker allows. Mixes of run flushes and merges that keep the accumulators busier than
-       one slot a cycle are not ruled out here, and they are left to cause 2 as in release 1.0.
+       accumulator slot and two creation table cycles, a numberless close in one read, and a new label in none. Closes
+       stop when 16 entries are in use. The stop is registered and sees the queue two cycles late, so closes leave at
+       most 19 entries. A run of merges every second quad keeps the table reads and the accumulator slots exactly busy,
+       and the quads' running sum carries from each loser to its survivor, so the run makes no flush. Inside the run a
+       request delays every merge behind it by one cycle, so it adds one entry until it is read and half an entry after.
+       A row holds at most LABELS - 4 merges, because each removes a root and at most LABELS - 3 labels are live. At
+       LABELS = 128 a run spans at most 247 quads and 9 requests, so the peak is 19 + 5 + 2 (requests not yet read) = 26
+       of 32 entries. At LABELS = 256 it spans at most 503 quads and 17 requests, a peak of 19 + 9 + 2 = 30 of 32. A
+       stop at 24 would pass 32 at either size. Reads that pause for 14 waiting creation table commands add to the
+       backlog as requests do and are not counted here.
+   * - merge and close row time
+     - Each row marker needs the merges and requests of the row before, and the closes sent in its own row, taken from
+       the queue by then. A merge in row y + 1 at x needs row y unflagged at x and flagged at x + 1, and a close sent in
+       row y + 1 needs row y unflagged beside the closed region, so their columns never meet and 2M + C <= Wq for the M
+       merges and C closes of row y + 1. With at most NTX requests, a row's reads pass its length only when merges fill
+       it, by at most NTX, and that rest is due at the next row end. Isolated specks cost one read a close and none a
+       new label, so rows of 126 specks at 256 quads a row need 126 reads each. Closes enter as soon as the queue has
+       room, in any cycle whose quad can't merge or request, and only a run of merges from the row start holds them
+       back. They then get in until about 16 merges wait (about 25 closes, a backlog of about 28 cycles), and the rest
+       enter after the run. The closed regions take two columns each outside the run, so at least 2C cycles follow it
+       for C + R reads, R being the run's requests, and C - R - 2 cycles are left at the row marker. At LABELS = 256 a
+       held-back close means C >= 26, which leaves labels for at most 226 merges over 455 quads with 16 requests, so 8
+       cycles are left. At LABELS = 128 such a run has at most 8 requests, and 16 cycles are left. These margins count
+       numberless closes. When every region holds a number, each merge of the run links two numbers and keeps the
+       creation table exactly busy, each numbered close adds two creation table cycles, and the reads pause at 14
+       waiting commands, so fewer closes get in during the run and the backlog after it is larger. At LABELS = 256 this
+       misses the row marker. The case is a frame of 1,014 x 1,030 pixels with bars one quad wide at the odd columns 1
+       to 459 down to row 511 and at the even columns 462 to 506 down to row 510, the bar at column x starting at row
+       32j with j = floor((31 - (x mod 32)) / 2), so that it is its tile's first labeled quad there and takes a number
+       of its own, and row 512 flagged from column 0 to 460. Its 253 labels are all live, the run holds 229 merges, and
+       at the marker that ends row 512 one of the 23 numbered closes is still in the queue, so the frame sets cause 2.
+       At LABELS = 128 a row is at least 256 quads, 5 more than such a frame needs, and the same construction simulated
+       there leaves 12 cycles. Mixes of run flushes and merges that keep the accumulators busier than one slot a cycle
+       are not ruled out here, and they are left to cause 2 as in release 1.0.
    * - pass-two latency
      - eight registers from the input register to the output register: 8 cycles against the cap of 9, one cycle of
        margin.
@@ -559,8 +582,13 @@ Sizes and margins
        7.0 ms at 900 MHz.
    * - stage budget
      - 1,111 ps at placement for every stage (the 900 MHz period less its margin), with each macro's clock-to-output
-       taken as 330 ps (1.5 times the view's 218 ps, the kit's slow-to-typical ratio for a flop), so macro read data is
-       registered before any logic. Macro timing is an estimate, because the views are typical only.
+       taken as 330 ps (1.5 times the view's 218 ps, the kit's slow-to-typical ratio for a flop). Macro read data meets
+       at most a select before its first register, except on three paths: accumulator read data passes the bank
+       select, the forwarding choice and the alignment (``dgs_region_accum``), creation table read data passes the
+       bank and lane choice into the same macro's write data (``dgs_region_close``), and the tile map's number word
+       passes a choice on its way to the final word's register (``dgs_tile_map``). Sign-off times the macros at 1.1
+       times their typical view (Integration notes, Open items). Macro timing is an estimate, because the views are
+       typical only.
    * - north pins
      - 4 lanes x (36 + 20) + 9 control = 233.
    * - west pins

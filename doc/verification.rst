@@ -294,7 +294,7 @@ writes kept in the history, the frame control taking the invalid set's gains). T
 
 * The set in transfer reloaded in every ring cycle (dgs_config_cdc). The pixel side takes the set within about six
   ``clk_pix`` cycles of the toggle, before the next ring edge, so at the specified clocks it takes the same value.
-  It would show only with ``clk_pix`` well below the ratio limit in doc/integration.rst.
+  It would show only with ``clk_pix`` less than six times as fast as ``clk_ring`` (doc/integration.rst, Clocks).
 * An engine write winning over the taking of the same label in one cycle (dgs_region_close): open. We found no legal
   frame in which a label is written and taken again in the same cycle, but that is not proved.
 
