@@ -359,13 +359,13 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow through placement run side by side: make -j2.
-ci-function: model-test bench mutants test-labels-256
+ci-function: model-test bench mutants test-labels-256 test-labels-128-bars
 
 ci-flow: place check-floorplan check-floorplan-bad early
 
 ci:
 	$(MAKE) -j2 --no-print-directory ci-function ci-flow
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 # OWN CHECKS
 # Targets that the signoff command does not measure. Each -bad target runs its
@@ -539,3 +539,35 @@ test-labels-256: $(LABELS_256_SIM)
 	$(PIN) $(LABELS_256_SIM) +case=tests/cases/labels_256 > $(LABELS_256_DIR)/labels_256.log 2>&1; code=$$?; \
 	grep -E '^(frame|mismatch|tile|LARGE)' $(LABELS_256_DIR)/labels_256.log; \
 	[ $$code -eq 0 ] && grep -q '^LARGE PASS' $(LABELS_256_DIR)/labels_256.log && ! grep -q 'LARGE FAIL' $(LABELS_256_DIR)/labels_256.log
+
+# NUMBERED BARS
+# Every label live in numbered bars, and one row of merges that link two numbers
+# while 23 numbered bars close. The LABELS = 256 frame is a listed miss (cause 2),
+# so only the LABELS = 128 frame runs in CI. The model writes both cases into the
+# build folder, since they are too large to keep in the repository.
+LABELS_128_DIR = build/labels_128
+LABELS_128_SIM = $(LABELS_128_DIR)/obj/large_frame_tb
+BARS_DIR       = build/bars_cases
+
+.PHONY: test-labels-256-bars test-labels-128-bars
+
+$(BARS_DIR)/%/done: model/gen_cases.py model/dgs_model.py | build-dir
+	rm -rf $(BARS_DIR)/$*
+	$(PIN) python3 model/gen_cases.py --out $(BARS_DIR) --only $*
+	touch $@
+
+test-labels-256-bars: $(LABELS_256_SIM) $(BARS_DIR)/labels_256_bars/done
+	$(PIN) $(LABELS_256_SIM) +case=$(BARS_DIR)/labels_256_bars > $(LABELS_256_DIR)/labels_256_bars.log 2>&1; code=$$?; \
+	grep -E '^(frame|mismatch|tile|LARGE)' $(LABELS_256_DIR)/labels_256_bars.log; \
+	[ $$code -eq 0 ] && grep -q '^LARGE PASS' $(LABELS_256_DIR)/labels_256_bars.log && ! grep -q 'LARGE FAIL' $(LABELS_256_DIR)/labels_256_bars.log
+
+$(LABELS_128_SIM): $(LARGE_TB) $(RTL_FILES) $(LARGE_LIBS) design.json | build-dir
+	mkdir -p $(LABELS_128_DIR)
+	$(PIN) verilator --binary --timing -O3 --x-assign fast --timescale 1ns/1ps -Wno-fatal -j 3 -GLABELS=128 \
+	  --top-module large_frame_tb --Mdir $(LABELS_128_DIR)/obj -o large_frame_tb \
+	  $(LARGE_TB) $(RTL_FILES) $(LARGE_LIBS) > $(LABELS_128_DIR)/verilator.log 2>&1 || { tail -20 $(LABELS_128_DIR)/verilator.log; exit 1; }
+
+test-labels-128-bars: $(LABELS_128_SIM) $(BARS_DIR)/labels_128_bars/done
+	$(PIN) $(LABELS_128_SIM) +case=$(BARS_DIR)/labels_128_bars > $(LABELS_128_DIR)/labels_128_bars.log 2>&1; code=$$?; \
+	grep -E '^(frame|mismatch|tile|LARGE)' $(LABELS_128_DIR)/labels_128_bars.log; \
+	[ $$code -eq 0 ] && grep -q '^LARGE PASS' $(LABELS_128_DIR)/labels_128_bars.log && ! grep -q 'LARGE FAIL' $(LABELS_128_DIR)/labels_128_bars.log

@@ -360,6 +360,13 @@ closes meet the next row's new labels in the merge and close queue, so an engine
 labels misses the row budget there and sets cause 2. Neither frame may fall back. The build and run take about 30 s
 on three cores.
 
+The bars cases keep every label live in bars one quad wide, each the first region of its tile and so numbered, and
+join all but 23 of them in one row, a merge every second quad that links two numbers, while the other 23 close.
+``make test-labels-256-bars`` fails on the present RTL with cause 2 (CAUSES 0x04, 51,320 of 261,105 output quads
+differ), because the creation table's two-cycle commands pause the equivalence table reads at 14 waiting commands and
+one close is still in the queue at the row marker that ends row 512. It is a listed miss and stays out of CI, while the
+same frame at LABELS = 128 passes ``make test-labels-128-bars`` and runs in CI.
+
 Gate level and own checks
 -------------------------
 

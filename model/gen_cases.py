@@ -183,6 +183,15 @@ def committed_set(config):
     return config
 
 
+def status_mask(stream, frame):
+    """The model's mask, with NUMBERS also left out when pass one ends early, because the status then goes out
+    whether or not every number request has been served."""
+    mask = frame.status_mask()
+    if not stream.pass_bit[frame.start] and model.walk_pass(stream, frame.start, frame.config).early_sof:
+        mask &= ~(0xFFFFFFFF << 32)
+    return mask
+
+
 class Case:
     def __init__(self, name, labels=None):
         self.name = name
@@ -247,7 +256,7 @@ class Case:
                 f.write("%032x\n" % frame.status_line())
         with open(os.path.join(folder, "mask.hex"), "w") as f:
             for frame in result.frames:
-                f.write("%032x\n" % frame.status_mask())
+                f.write("%032x\n" % status_mask(stream, frame))
 
         size = sum(os.path.getsize(os.path.join(folder, n)) for n in os.listdir(folder))
         lines = []
@@ -973,6 +982,44 @@ def case_labels_256():
     return case
 
 
+def numbered_bars(labels, closing=23, join_row=512):
+    """Bars one quad wide that keep LABELS - 3 labels live, each the first region of its own tile and so numbered.
+
+    The bars at odd columns reach row join_row - 1, and a run in row join_row joins them one after another, each
+    merge linking two numbers. The last `closing` bars, at even columns to their right, end in row join_row - 2
+    and close while the run goes on."""
+    live = labels - 3
+    joined = live - closing
+    columns = [2 * i + 1 for i in range(joined)] + [2 * joined + 2 + 2 * i for i in range(closing)]
+    grid = kind_grid(join_row + 3, max(2 * live + 1, 256))
+    names = ["plain", "mclip", "lclip", "sdark"]
+    for i, x in enumerate(columns):
+        # the bar at column x starts in the tile row where it is the leftmost
+        first = 32 * ((31 - x % 32) // 2)
+        last = join_row - 1 if i < joined else join_row - 2
+        grid[first:last + 1, x] = KIND_NAMES.index(names[i % len(names)])
+    grid[join_row, :2 * joined + 1] = KIND_NAMES.index("plain")
+    return grid
+
+
+def bars_case(labels):
+    """The numbered bars at the label limit of one LABELS, run by that build of the full-size testbench."""
+    case = Case("labels_%d_bars" % labels, labels=labels)
+    grid = numbered_bars(labels)
+    config = sized(SHAPE_CONFIG, 2 * grid.shape[1], 2 * grid.shape[0])
+    # Without jitter each bar repeats one quad, so the input lines pack well in git.
+    case.add_two_pass(config, recipe_quads(grid, config, np.random.default_rng(150 + labels), jitter=0))
+    return case
+
+
+def case_labels_256_bars():
+    return bars_case(256)
+
+
+def case_labels_128_bars():
+    return bars_case(128)
+
+
 # LARGE CASES (project tests, not the testbench)
 
 def case_full_frame():
@@ -1043,6 +1090,8 @@ def case_every_number():
 
 BENCH_CASES = [case_workload, case_shapes, case_numbers, case_frames, case_small, case_errors, case_limits,
                case_tall, case_labels_256]
+# Too large to keep in the repository: written into the build folder by their make targets
+BUILD_CASES = [case_labels_256_bars, case_labels_128_bars]
 LARGE_CASES = [case_full_frame, case_review_region, case_comb_region, case_specks_frame, case_every_number]
 
 
@@ -1056,6 +1105,8 @@ def main():
     arguments = parser.parse_args()
 
     makers = LARGE_CASES if arguments.large else BENCH_CASES
+    if arguments.only:
+        makers = makers + BUILD_CASES
     folder = arguments.large or arguments.out
     for maker in makers:
         name = maker.__name__[len("case_"):]
