@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 set list [open $::env(SWAPS)]
 set swapped 0
 while {[gets $list line] >= 0} {
-  lassign $line name old new
+  # Split on blanks, since a list parse would drop the backslashes of escaped names
+  lassign [regexp -all -inline {\S+} $line] name old new
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
     utl::error FLW 41 "$name is not a $old in the signed-off database"

@@ -1,6 +1,12 @@
 include = "signoff/aegaeon_dgs.limits.toml"
 design = "design.json"
 
+# The tester drives clk_pix and clk_ring from one test clock in shift and
+# capture, so there the two are of fixed phase and timed as one clock. Mission
+# mode's SDC cuts them apart (constraints/crossings.sdc), which keeps them
+# unrelated there.
+related_clocks = [["clk_pix", "clk_ring"]]
+
 [files]
 synth = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/base/1_2_yosys.v"
 odb = "build/aegaeon_dgs/results/asap7/aegaeon_dgs/fix/6_final.odb"
