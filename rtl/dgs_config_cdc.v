@@ -119,10 +119,9 @@ module dgs_config_cdc #(
         end
     end
 
+    // The copy is read only while pix_valid is set, so it needs no reset
     always @(posedge pix_clk) begin
-        if (pix_rst)
-            pix_set <= {WIDTH{1'b0}};
-        else if (capture)
+        if (capture)
             pix_set <= ring_xfer;
     end
 

@@ -382,20 +382,10 @@ module dgs_frame_ctrl #(
     // by the reset values.
     wire track = (state == IDLE) || (state == FINISH);
 
+    // No reset of their own: a reset holds the state idle and the copy invalid, so from its second
+    // edge on they take the reset values.
     always @(posedge clk) begin
-        if (rst) begin
-            cfg_width       <= 13'd4096;
-            cfg_height      <= 12'd3072;
-            cfg_gain_short  <= 16'd16384;
-            cfg_gain_long   <= 16'd256;
-            cfg_clip_level  <= 12'd4000;
-            cfg_dark_level  <= 12'd64;
-            cfg_weight_clip <= 8'h10;
-            cfg_weight_dark <= 8'h08;
-            cfg_thresholds  <= {16{16'd256}};
-            wq_minus2       <= 11'd2046;
-            hq_minus2       <= 11'd1534;
-        end else if (track) begin
+        if (track) begin
             if (copy_ok) begin
                 cfg_width  <= copy_set[12:0];
                 cfg_height <= copy_set[24:13];

@@ -183,17 +183,20 @@ module dgs_ring_node #(
 
     always @(posedge clk) begin
         if (rst) begin
-            committed_set <= {1'b0, {16{16'd256}}, 16'h0810, 12'd64, 12'd4000, 16'd256, 16'd16384, 12'd3072, 13'd4096};
             committed     <= 1'b0;
             commit_pulse  <= 1'b0;
         end else begin
             commit_pulse <= commit;
-            if (commit) begin
-                committed_set <= {width_ok & height_ok, thresholds, score_weights, dark_level, clip_level,
-                                  gain_long, gain_short, height, width};
-                committed     <= 1'b1;
-            end
+            if (commit)
+                committed <= 1'b1;
         end
+    end
+
+    // No transfer starts before the first commit, so the set itself needs no reset
+    always @(posedge clk) begin
+        if (commit)
+            committed_set <= {width_ok & height_ok, thresholds, score_weights, dark_level, clip_level,
+                              gain_long, gain_short, height, width};
     end
 
     // STATUS UPDATE
