@@ -172,11 +172,14 @@ numbers on demand, at most one for each tile (Creation numbers above). Its own r
 tile builder (N1), two queue entries in one cycle (N2), closes without a number (N3) and a separate 20-bit region
 count (N4).
 
-The RTL of revision 1.1 is frozen at commit f75d2ef. It keeps one registered copy of the pixel reset for every unit,
+The RTL of revision 1.1 is frozen at commit b8724bb. It keeps one registered copy of the pixel reset for every unit,
 so that the netlist's registers pair one to one with the RTL's, and it holds three mends of the freeze before it
 (3eac573): each configuration transfer carries its own copy of the committed set, so a commit is never lost to the
 re-send after a pixel reset; a new label's equivalence table entry reads empty through a flop instead of a clear that
-took table cycles; and a frame without a valid set takes every field's reset value. Release 1.0's RTL was frozen at commit cbbf4b4.
+took table cycles; and a frame without a valid set takes every field's reset value. The committed set, the pixel
+domain's copy and the frame's active set have no reset of their own, since each is read only under a flag that the
+reset clears; that keeps the start utilization on release 1.0's outline within the 54% target after the copy in
+transfer added 354 registers. Release 1.0's RTL was frozen at commit cbbf4b4.
 
 Units
 ~~~~~
