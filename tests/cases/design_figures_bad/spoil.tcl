@@ -8,7 +8,8 @@ set swapped 0
 set index 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t)_(L|R)$} [$master getName] -> stem]} {
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch]
+      || ![regexp {^(.*_ASAP7_75t)_(L|R)$} [$master getName] -> stem]} {
     continue
   }
   set twin [$db findMaster ${stem}_SL]
