@@ -282,8 +282,9 @@ block ends in a synchronizer or in a register loaded under a synchronized handsh
 edge. Each has its own tree inside the block, built to its registers and macros, with no mode multiplexer, so the test
 clock of shift and capture takes the same trees. In shift and capture the tester drives both pins from the one test
 clock, so the paths between the two clocks are timed there as within one clock, setup and hold. The ring tree reaches
-its registers about 100 to 170 ps before the pixel tree at FF, and the flow delays the ring-to-pixel paths (the
-handshakes' first synchronizer stages and the 354-bit configuration copy) by hold buffers to match.
+its registers before the pixel tree, so the flow delays the ring-to-pixel paths (the handshakes' first synchronizer
+stages and the 354-bit configuration copy) by hold buffers: 5 to 11 on each bit of the copy in layout-1.1-03, whose
+hold slack there is +5.3 ps at FF at the least, in the flow's own timing of the final database.
 
 The handshakes keep their rules at any ratio of the two clocks. In both directions the sending side loads the data
 with the toggle that starts a transfer and holds it until the acknowledge returns. A ring reset leaves the set in
@@ -552,15 +553,19 @@ chains 7 (``pix_in_ready``), 9 (``hdr_out_valid``) and 15 (``ring_out_valid``), 
 
 The tester drops ``scan_en`` between the last shift edge and the capture edge. In capture mode
 ``constraints/capture.sdc`` therefore leaves ``scan_en`` free rather than holding it at 0, with an input delay of 40% of
-the test period (4 ns) and a minimum of 0, against both ``clk_pix`` and ``clk_ring``. Its tree to every scan flop's
-SE pin and every clock gate's test enable must then settle within one test-clock period, and must not reach a flop
-before the preceding shift edge has been taken. Its worst setup slack is +2.17 ns at SS and its worst hold slack
-+13.2 ps at FF, at a ring flop. The enable reaches its last SE pin through a chain of 36 buffers, 3.66 ns at SS, so
-the test clock cannot be raised much above 100 MHz, nor the 4 ns budget widened, without rebuilding that tree.
+the test period (4 ns) and a minimum of 0 against ``clk_pix``. With both clocks timed as the one test clock, that
+budget also reaches the ``clk_ring`` flops of chain 15. Its tree to every scan flop's SE pin and every clock gate's test
+enable must then settle within one test-clock period, and must not reach a flop before the preceding shift edge has
+been taken. The tree is built from the placement: 463 buffers in four levels to 13,532 pins, 441 ps of insertion at SS
+(layout-1.1-03, ``make scan-enable-report`` on the fix stage's database). Its worst setup slack there is +5.3 ns and its
+worst hold slack +116.6 ps, so the test clock and the 4 ns budget leave room.
 
 Open items and estimates
 ------------------------
 
+* At LABELS = 256 one constructed frame within the label limit still falls back with cause 2: every label live and
+  numbered, and a row that joins most of them while the rest close (doc/plan.rst, Sizes and margins). The same
+  frame passes at LABELS = 128, the size laid out.
 * Review S5 is open for the release-1.0 databases (``signoff/pending``, doc/design_review.rst). Their creation
   numbers are not reused, so a frame that creates a 3,073rd region falls back with cause 1 however few labels are live.
   Revision 1.1 removes this by design.

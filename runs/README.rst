@@ -258,3 +258,18 @@ revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base'
      - 112,388
      - release 1.0's
      - layout_1_1_02.rst
+   * - layout-1.1-03
+     - f75d2ef (revision 1.1 with the three mends), constraints and flow of 5c03f96, working checkout, release 1.0's
+       outline
+     - ``make fix``, ``make eco``, sign-off runs of both levels; base ``SIGNOFF FAIL``: crossings (configuration
+       before ``related_clocks``, then 8 of 8 with it), record; ECO ``SIGNOFF FAIL``: rtl (read the next freeze's RTL
+       during the run), record; own figures check failed on 55.23% start utilization
+     - +14.6 ps
+     - 0 ps
+     - +5.0 ps after the 328-swap round (sign-off)
+     - +3.6 ps at FF, every mode
+     - 0
+     - 0 judged deck markers in seed 0's 87 windows
+     - 112,981
+     - release 1.0's
+     - layout_1_1_03.rst

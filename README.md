@@ -9,97 +9,119 @@ one flat ASAP7 block, `aegaeon_dgs`, built with OpenROAD-flow-scripts, to be sig
 
 ![Routed 865 MHz layout: SRAM and register-file macros, cells by unit, M9 straps, signal pins](runs/routed.png)
 
-The routed 865 MHz base of revision 1.1 (run layout-1.1-02, second pass of the fix stage; `make routed-image`, from
-the fix stage's GDS): the eight 256 x 64 SRAMs along the south edge, the five register files in the south-east
-corner, the standard cells coloured by unit, the M9 supply straps and the signal pins on the north and west edges.
+The routed 865 MHz base of revision 1.1 (run layout-1.1-03; `make routed-image`, from the fix stage's GDS): the eight
+256 x 64 SRAMs along the south edge, the five register files in the south-east corner, the standard cells coloured by
+unit, the M9 supply straps and the signal pins on the north and west edges.
 
 ## State
 
-Revision 1.1 is in the RTL, frozen at commit 3eac573 (doc/plan.rst gives the freeze and why it moved from 06546b5).
-It gives a region a creation number only when the region first becomes a tile's region (design review S5, with the
-revision's own findings N1 to N4 in doc/design_review.rst), so a noisy frame with more than 3,072 regions no longer
-falls back unless it overflows the live labels. The status gives the creation numbers used (NUMBERS, 0x29) and the
-regions created (REGIONS, 0x2A, 20 bits), and the identifier reads 0x44475311 (doc/interface.rst,
-doc/integration.rst). The bench passes all 16 items against the model, `make mutants` passes both of its draws, and
-`make test-large` passes five full-size frames, among them 30,720 isolated specks and a frame that uses all 3,072
-numbers (doc/verification.rst).
+Figures in this section and in the table's revision 1.1 column come from run layout-1.1-03 (runs/layout_1_1_03.rst),
+laid out in the working checkout from the RTL of f75d2ef and the flow and constraints of 5c03f96. It is not a release
+run, and its RTL is one step behind the freeze.
 
-The 1.1 base is laid out on release 1.0's outline in run layout-1.1-02 (runs/layout_1_1_02.rst), in the working
-checkout on 12 threads, with the flow of this commit. **It is not signed off.** The second pass met setup and hold in every mode and corner at sign-off (slack 66 of 66
-items), and its rtl check was not reached; its GDS lost 16 M2 wires and broke five deck rules, because the fix
-stage's new touch-up extracted the database in the session that then wrote it. The extraction now runs in a
-session of its own; that fix is not yet laid out and signed off.
+Revision 1.1 is in the RTL, frozen at commit b8724bb (doc/plan.rst gives the freeze and why it moved). It gives a
+region a creation number only when the region first becomes a tile's region (design review S5, with the revision's
+own findings N1 to N4 in doc/design_review.rst), so a noisy frame with more than 3,072 regions no longer falls back
+unless it overflows the live labels. The freeze of f75d2ef adds three mends: each configuration transfer carries its
+own copy of the committed set, so a commit made after a read of busy 0 is never lost to the re-send after a pixel
+reset, and busy shows only commits; a new label's equivalence table entry reads empty through a flop a label rather
+than a clear that took table cycles, which had set cause 2 on rows of isolated specks at LABELS = 256; and a frame
+without a valid set takes every register's reset value. Each mend has a test that failed on the RTL before it and
+passes on it (doc/verification.rst). The bench passes all 16 items against the model, `make mutants` passes both of
+its draws, `make test-labels-256` and `make test-labels-128-bars` pass, and `make test-large` passes its five
+full-size frames.
 
-The rtl check, which failed in layout-1.1-01, passed in the first pass of layout-1.1-02 (7 of 7 items): the RTL had kept three equal registered copies of the pixel
-reset, which synthesis merged into one, and the check could not pair the two extra copies. The RTL now keeps one
-(commit 3eac573; runs/layout_1_1_02.rst gives the search). The first pass of layout-1.1-02 also found a hold miss of
-0.5 ps at an SRAM address pin and a clock pin at 62.1 ps of slew, both after the fix stage's full reroute, and an
-ECO round that the resizer could close only by sizing cells up. The fix stage now splits clock branch nets that carry
-a register, and touches up setup and hold on the extracted database by threshold-voltage swaps that keep every wire
-(`flow/fix_touch.tcl`); the ECO round leaves out the resizer's last phase and swaps the remaining paths' cells to
-SLVT itself. The round rebuilt on the second pass swaps 196 cells (0.17% of instances) and is committed as
-`eco/round1_instances.txt`; its sign-off waits for the mended base.
+The freeze's last step, b8724bb, takes the reset off the three configuration set registers that are read only under
+a flag that the reset clears. The copy in transfer had added 354 registers, and the figures check read 55.23% start
+utilization on release 1.0's locked outline for layout-1.1-03, over the 54% target's point. With b8724bb a synthesis
+and floorplan in a scratch build read 54.92%, CI's floorplan check passes, and the bench, `make xcheck` and both
+mutant draws pass. b8724bb has not been laid out.
 
-The `scan_en` tree is built from the placement as a tree of four buffer levels (449 buffers, 445.0 ps of insertion
-at SS on the first pass of layout-1.1-02, against release 1.0's chain of 36 buffers and 3.66 ns), and the flow times
-it against capture mode's budget instead of a false path. Synthesis gives the same netlist in any folder.
+In shift and capture the tester drives `clk_pix` and `clk_ring` from one test clock, so the constraints of those modes
+time the paths between them as within one clock, setup and hold, and the flow repairs that hold. Only mission mode
+keeps them asynchronous, with the crossing bound of `constraints/crossings.sdc`. The crossing entries of both sign-off
+configurations apply to `func`, and the clocks are declared related, which the crossings check honours wherever an
+SDC times them together.
+
+Base (865 MHz) on layout-1.1-03, `make signoff-base NUM_CORES=8`:
+
+    SIGNOFF FAIL aegaeon_dgs (not signed off): 27 passed; failed: crossings, record; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+That run read the configuration from before the clocks were declared related, and capture had 408 crossings without
+an entry. `signoff run --only crossings` with the configuration of 5c03f96 then passed 8 of 8 items. record fails
+because `runs/signoff.csv` still holds release 1.0's figures (synthesis cells, cell area, wire length, timed and
+excepted endpoints). Every other check passed: setup +14.6 ps at SS and hold +3.6 ps at FF in every mode, capture
+setup +4.19 ns, rtl 7 of 7, lvs, the DRC of seed 0's 87 windows, IR drop 1.29%, power 86.0 mW.
+
+The 900 MHz ECO round on it swaps 328 cells to SLVT (322 from LVT, 6 from RVT; 0.27% of instances) and takes the
+flow's setup at 1,111 ps from -29.1 ps to +5.0 ps. It is committed as `eco/round1_instances.txt`, and `make eco`
+fails if a rebuilt round differs. The ECO level's sign-off (`make signoff-eco NUM_CORES=6`):
+
+    SIGNOFF FAIL aegaeon_dgs_eco (not signed off): 28 passed; failed: rtl, record; not applicable: antenna,
+    rebuilt, levels, faults
+
+Setup is +5.0 ps at 1,111 ps and hold +3.6 ps at FF, frozen passes (24 of 24, every layer held), power is 87.9 mW.
+Its rtl check read the RTL files a second time while the working checkout already held b8724bb's, and failed on
+1,438 registers; rerun alone on the RTL of the layout (a worktree of 5c03f96), it passed 7 of 7 items in 753 s. With that, every check of the ECO level passed but record. record fails on release 1.0's figures, as for the base.
 
 **Release 1.1 is not made.** One `make release` from a fresh clone signs off both levels and writes both revisions'
-views; `runs/signoff.csv` is then taken from it. layout-1.1-02 has no complete sign-off run yet, so the table still
-gives layout-1.1-01's figures (RTL of 06546b5, flow of ceb32b3, old outline) beside release 1.0's (commit 7fbf00a);
-runs/layout_1_1_02.rst gives what layout-1.1-02 measured.
+views; `runs/signoff.csv` is then taken from it. The table's release 1.0 column is commit 7fbf00a.
 
 Release 1.0 is commit 7fbf00a, signed off at both levels by run release-1.0 (runs/release_1_0.rst). It stays
 buildable from its commit: clone the repository, `git checkout 7fbf00a`, put the locked limits beside the clone as
 for any release, and run `make release NUM_CORES=12` (3 h 6 min in release-1.0).
 
-The 900 MHz revision is made by `make eco` on the 865 MHz database: round 1 swaps cells from LVT or RVT to SLVT,
-touching no wire, and `make eco` fails if a rebuilt round differs from the committed list
-`eco/round1_instances.txt`. Each level is held to its own locked limits (`clk_pix` 1.156 ns and 1.111 ns in
-`func`), the die area is a locked goal, and the ECO's configuration freezes ports, logic, clock tree, placement,
-pins, outline and every routing and via layer, with a goal of at most 5% of the cells touched. Capture mode times
-`scan_en` to every scan flop and clock gate at the test clock. doc/integration.rst describes both revisions for chip
-integration; its timing, power and area figures are still release 1.0's.
+Each level is held to its own locked limits (`clk_pix` 1.156 ns and 1.111 ns in `func`), the die area is a locked
+goal, and the ECO's configuration freezes ports, logic, clock tree, placement, pins, outline and every routing and via
+layer, with a goal of at most 5% of the cells touched. The `scan_en` tree is built from the placement: 463 buffers in
+four levels, 441 ps of insertion at SS. doc/integration.rst describes both revisions for chip integration; its timing,
+power and area figures are still release 1.0's except where a passage names layout-1.1-03.
 
 Still open:
 
-* Release 1.1 (above).
-* DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. Release 1.0 reached
-  394 windows over 28 draws. The draw follows the signal wires, so the further seeds are chosen on the final 1.1
-  databases; none has been drawn on them yet.
-* The fix stage with its extraction in a session of its own (`flow/fix_extract.tcl`) has been run to its final
-  report (setup +5.4 ps, hold +3.4 ps in the flow) but not signed off. Inside its touch-up the timer reads -688.7 ps
-  of setup after RVT swaps, where a fresh session reads +5.4 ps, for a cause not found; and its split of slow clock
-  leaves counts the tree builder's dummy loads as registers (runs/layout_1_1_02.rst).
-* The cell count, 112,388 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
+* Release 1.1 (above): the layout of the frozen RTL (b8724bb), with a base sign-off that passes every check in one
+  run. layout-1.1-03's own figures check failed on its start utilization (55.23%), which b8724bb mends.
+* At LABELS = 256 a constructed legal frame still sets cause 2 (`make test-labels-256-bars`, a listed miss, not in
+  CI): every label live and numbered, one row of 229 merges that each link two numbers, and 23 numbered closes. The
+  creation table's two-cycle commands pause the equivalence table reads at 14 waiting commands, and one close misses
+  the row marker by one cycle (doc/plan.rst, Sizes and margins). The same frame at LABELS = 128 passes with 12 cycles
+  to spare, but no proof covers every frame at either size. Mending it changes the merge engine, so the RTL freeze
+  would move again.
+* DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. The planned draws that
+  reach every window (35 seeds on this layout) are in runs/layout_1_1_03.rst; DRAWS_LINE
+* The fix stage's split of slow clock leaves counts the tree builder's dummy loads as registers (two of its three
+  splits in layout-1.1-03), and inside its touch-up the timer has read wrong setup after RVT swaps
+  (runs/layout_1_1_02.rst).
+* The cell count, 112,981 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
   size-estimate).
-* No bench run reaches cause 2 (queue overflow) on revision 1.1, and numbers of 1,024 and above are reached only by
-  the full-size cases. A third mutant draw (seed 2) catches 23 of 30 and stays under the bar; its survivors are
-  listed in doc/verification.rst.
+* Numbers of 1,024 and above are reached only by the full-size cases. A third mutant draw (seed 2) catches 23 of 30
+  and stays under the bar; its survivors and two surviving hand mutants of the mends are listed in
+  doc/verification.rst.
 * Figures that involve the SRAMs rest on the kit's typical-only macro views and are estimates.
 
-| target (specification) | release 1.0 | run | revision 1.1, run layout-1.1-01 (not signed off) | state of release 1.0 |
+| target (specification) | release 1.0 | run | revision 1.1, run layout-1.1-03 (RTL f75d2ef, not signed off) | state of release 1.0 |
 |---|---|---|---|---|
-| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | release-1.0 | +14.8 ps at SS, +175.1 ps at TT | met |
-| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | release-1.0 | +1.5 ps at SS, +4.0 ps at FF, every mode | met |
-| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.24% of placed cells, goal met); SLVT 0.34%; frozen with every layer held | release-1.0 (ECO) | 212 cells swapped (0.19% of placed cells); slack and frozen checks pass; not signed off | met |
-| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner; `scan_en` timed in capture, +2.17 ns setup at SS, +13.2 ps hold at FF | release-1.0 | met in every mode and corner; capture setup +4.21 ns at SS (worst path, `ring_in_sop`); `scan_en` tree of four buffer levels, 449 ps insertion at SS | met |
-| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | release-1.0, `make scan-shift` | chains 0 to 14 of 807 or 806 flops, chain 15 of 994; every chain shifts (`make scan-shift`) | met |
+| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | release-1.0 | +14.6 ps at SS, +159.2 ps at TT (sign-off, every mode) | met |
+| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | release-1.0 | +3.6 ps at FF, +10.1 ps at SS, every mode, capture's hold between the two clocks included | met |
+| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.24% of placed cells, goal met); SLVT 0.34%; frozen with every layer held | release-1.0 (ECO) | 328 cells swapped (0.27% of instances); sign-off +5.0 ps setup at SS, +3.6 ps hold at FF; frozen with every layer held; every check but record passed (rtl in a rerun, above) | met |
+| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner; `scan_en` timed in capture, +2.17 ns setup at SS, +13.2 ps hold at FF | release-1.0 | met in every mode and corner, the two clocks timed as one test clock in shift and capture; capture setup +4.19 ns at SS; `scan_en` tree of 463 buffers in four levels, 441 ps insertion at SS | met |
+| full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | release-1.0, `make scan-shift` | every chain shifts through the final netlist (`make scan-shift`) | met |
 | clock gating | three gated branches (pass one, apply, frame) | RTL | unchanged | done |
-| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | release-1.0 | 44.4 ps worst clock pin at TT | met |
-| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | release-1.0 | unchanged; signoff's sdc and constrained checks pass | met |
-| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | release-1.0, `make figures` | 0.17% (195 of 111,436 cells), `make figures` | met |
-| rectangle 2:1, long edge north, 54% starting utilization; die at most 41,600 um2 (locked at freeze) | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end; die 41,536.7 um2 | release-1.0, `make figures` | die 42,075 um2 from 54% utilization: goal failed; release 1.0's outline now fixed in the flow | met |
-| stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | passes in CI on the fixed outline | met |
-| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | routed on M2 to M7, no signal wire above M7 | met |
-| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | 1.23% on VDD, 1.35% on VSS (estimate) | met |
+| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | release-1.0 | 34.9 ps worst clock pin at TT; port registers within 19.6 ps of the mean in `func` (33.5 ps in capture, where every `scan_en` register counts) | met |
+| exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | release-1.0 | unchanged; signoff's sdc, constrained and exceptions checks pass | met |
+| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | release-1.0, `make figures` | 0.23% (263 of 116,096 cells), `make figures` | met |
+| rectangle 2:1, long edge north, 54% starting utilization; die at most 41,600 um2 (locked at freeze) | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end; die 41,536.7 um2 | release-1.0, `make figures` | release 1.0's outline, die 41,536.7 um2; start utilization 55.23%: figures check failed (54.92% with the RTL of b8724bb, not laid out) | met |
+| stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | unchanged | met |
+| signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | routed on M2 to M7, 0 router violations, no signal wire above M7 | met |
+| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | 1.29% (estimate) | met |
 | DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in the 87 windows of the sign-off run | met where checked; 41 windows not drawn |
 | pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | 8 cycles | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | 1,000 | met |
-| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | 0 unknown samples, RTL and synthesized netlist (`make xcheck`) | met |
-| full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | five full-size cases, every output quad equal, among them 30,720 specks and all 3,072 numbers | met |
+| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | 0 unknown samples, RTL and synthesized netlist (`make xcheck`, also on b8724bb) | met |
+| full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | five full-size cases pass on the RTL of b8724bb (`make test-large`), every output quad equal | met |
 | coverage 90% of lines and branches | 98.7% and 97.1% | release-1.0 | 98.8% and 97.0% | met (in CI) |
-| about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | 112,185 after synthesis | over the estimate |
+| about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | 112,981 after synthesis (111,430 with b8724bb) | over the estimate |
 
 The block is one flat partition, so flat timing across a hierarchy does not apply. Power at the workload is 85.6 mW
 at TT (87.5 mW for the ECO), of which 66.3 mW is in the macros' Liberty and the specification's macro estimates. Figures that involve the
