@@ -195,7 +195,35 @@ draw). Over seeds 0 to 29,999, seed 0 and 34 more cover all 435 windows, in the 
 7437, 9318, 11296, 12742, 20080, 456, 3443, 5246, 5360, 6982, 12013 and 599. The plan holds for this routing only:
 the release lays the frozen RTL out again and needs its own.
 
-DRAW_RESULTS
+Six draws ran on the base's database (``signoff run signoff/aegaeon_dgs.toml --only drc --seed N -j 2``, 24 to 26 minutes each, four side by side); each passed with 0 judged markers. Counted by ``scripts/drc_windows.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - new windows
+     - windows so far
+   * - 0 (sign-off)
+     - 87
+     - 87
+   * - 2413
+     - 73
+     - 160
+   * - 9728
+     - 56
+     - 216
+   * - 5485
+     - 34
+     - 250
+   * - 9832
+     - 25
+     - 275
+   * - 4294
+     - 16
+     - 291 (66.9%)
+
+The other 144 windows and the ECO's database beyond seed 0 were not drawn; the seeds 11752, 1799, 329 and 24689 were
+started and stopped at the end of the session.
 
 Not covered by this run: a base sign-off that passes every check in one run, the hand-off views, and the release run
 from a fresh clone.

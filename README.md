@@ -89,7 +89,7 @@ Still open:
   to spare, but no proof covers every frame at either size. Mending it changes the merge engine, so the RTL freeze
   would move again.
 * DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. The planned draws that
-  reach every window (35 seeds on this layout) are in runs/layout_1_1_03.rst; DRAWS_LINE
+  reach every window (35 seeds on this layout) are in runs/layout_1_1_03.rst; seeds 0, 2413, 9728, 5485, 9832 and 4294 have been drawn on the base, 291 of 435 windows with 0 judged markers; the ECO's database has seed 0's 87 windows
 * The fix stage's split of slow clock leaves counts the tree builder's dummy loads as registers (two of its three
   splits in layout-1.1-03), and inside its touch-up the timer has read wrong setup after RVT swaps
   (runs/layout_1_1_02.rst).
@@ -115,7 +115,7 @@ Still open:
 | stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | unchanged | met |
 | signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | routed on M2 to M7, 0 router violations, no signal wire above M7 | met |
 | static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | 1.29% (estimate) | met |
-| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in the 87 windows of the sign-off run | met where checked; 41 windows not drawn |
+| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in 291 of 435 windows over six draws on the base, and in seed 0's 87 on the ECO | met where checked; 41 windows not drawn |
 | pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | 8 cycles | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | 1,000 | met |
 | no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | 0 unknown samples, RTL and synthesized netlist (`make xcheck`, also on b8724bb) | met |
@@ -188,6 +188,8 @@ folder, this one command rebuilds every result of a release (3 h 6 min in releas
     make ci
 
 It runs `signoff run signoff/aegaeon_dgs.toml --only lock,design,bench,coverage` and `--only mutants` with the
-default draw and with `--seed 1` (the bench against the model's cases), the model's self-test, the flow through global placement with its gate on unconstrained endpoints, unmatched constraints,
+default draw and with `--seed 1` (the bench against the model's cases), the model's self-test, the label-limit
+frames at LABELS = 256 and the numbered-bars frame at LABELS = 128 (`make test-labels-256`, `make
+test-labels-128-bars`), the flow through global placement with its gate on unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan check (also
 seen to fail on a spoiled floorplan). `.ci/run` installs what it needs and calls it.
