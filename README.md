@@ -88,8 +88,10 @@ Still open:
   the row marker by one cycle (doc/plan.rst, Sizes and margins). The same frame at LABELS = 128 passes with 12 cycles
   to spare, but no proof covers every frame at either size. Mending it changes the merge engine, so the RTL freeze
   would move again.
-* DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. The planned draws that
-  reach every window (35 seeds on this layout) are in runs/layout_1_1_03.rst; seeds 0, 2413, 9728, 5485, 9832 and 4294 have been drawn on the base, 291 of 435 windows with 0 judged markers; the ECO's database has seed 0's 87 windows
+* DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. The draws that reach
+  every window (35 seeds on this layout) are planned in runs/layout_1_1_03.rst. Seeds 0, 2413, 9728, 5485, 9832 and
+  4294 have been drawn on the base, 291 of 435 windows with 0 judged markers, and the ECO's database has seed 0's 87
+  windows. The release lays the frozen RTL out again, and its draws are to be planned on its own routing.
 * The fix stage's split of slow clock leaves counts the tree builder's dummy loads as registers (two of its three
   splits in layout-1.1-03), and inside its touch-up the timer has read wrong setup after RVT swaps
   (runs/layout_1_1_02.rst).
