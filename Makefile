@@ -359,13 +359,13 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow through placement run side by side: make -j2.
-ci-function: model-test bench mutants test-labels-256 test-labels-128-bars
+ci-function: model-test bench mutants test-labels-256 test-labels-256-bars test-labels-128-bars
 
 ci-flow: place check-floorplan check-floorplan-bad early
 
 ci:
 	$(MAKE) -j2 --no-print-directory ci-function ci-flow
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 # OWN CHECKS
 # Targets that the signoff command does not measure. Each -bad target runs its
@@ -542,14 +542,18 @@ test-labels-256: $(LABELS_256_SIM)
 
 # NUMBERED BARS
 # Every label live in numbered bars, and one row of merges that link two numbers
-# while 23 numbered bars close. The LABELS = 256 frame is a listed miss (cause 2),
-# so only the LABELS = 128 frame runs in CI. The model writes both cases into the
-# build folder, since they are too large to keep in the repository.
+# while 23 numbered bars close, at both ends of the LABELS range (both in CI).
+# test-bars-mix runs the same bars with 60 to 250 of them closing instead. The
+# model writes the cases into the build folder, since they are too large to keep
+# in the repository.
 LABELS_128_DIR = build/labels_128
 LABELS_128_SIM = $(LABELS_128_DIR)/obj/large_frame_tb
 BARS_DIR       = build/bars_cases
 
-.PHONY: test-labels-256-bars test-labels-128-bars
+BARS_MIX_256 = labels_256_bars_c60 labels_256_bars_c120 labels_256_bars_c200 labels_256_bars_c250
+BARS_MIX_128 = labels_128_bars_c60 labels_128_bars_c110
+
+.PHONY: test-labels-256-bars test-labels-128-bars test-bars-mix
 
 $(BARS_DIR)/%/done: model/gen_cases.py model/dgs_model.py | build-dir
 	rm -rf $(BARS_DIR)/$*
@@ -571,3 +575,13 @@ test-labels-128-bars: $(LABELS_128_SIM) $(BARS_DIR)/labels_128_bars/done
 	$(PIN) $(LABELS_128_SIM) +case=$(BARS_DIR)/labels_128_bars > $(LABELS_128_DIR)/labels_128_bars.log 2>&1; code=$$?; \
 	grep -E '^(frame|mismatch|tile|LARGE)' $(LABELS_128_DIR)/labels_128_bars.log; \
 	[ $$code -eq 0 ] && grep -q '^LARGE PASS' $(LABELS_128_DIR)/labels_128_bars.log && ! grep -q 'LARGE FAIL' $(LABELS_128_DIR)/labels_128_bars.log
+
+test-bars-mix: $(LABELS_256_SIM) $(LABELS_128_SIM) $(foreach name,$(BARS_MIX_256) $(BARS_MIX_128),$(BARS_DIR)/$(name)/done)
+	@failed=0; \
+	for name in $(BARS_MIX_256) $(BARS_MIX_128); do \
+	  case $$name in labels_256_*) sim=$(LABELS_256_SIM); dir=$(LABELS_256_DIR);; *) sim=$(LABELS_128_SIM); dir=$(LABELS_128_DIR);; esac; \
+	  $(PIN) $$sim +case=$(BARS_DIR)/$$name > $$dir/$$name.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q '^LARGE PASS' $$dir/$$name.log && ! grep -q 'LARGE FAIL' $$dir/$$name.log; then \
+	    echo "$$name: pass"; else echo "$$name: FAIL"; grep -E '^(frame|LARGE)' $$dir/$$name.log | head -5; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "test-bars-mix: $$failed failed"; [ $$failed -eq 0 ]

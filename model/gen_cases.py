@@ -374,6 +374,56 @@ def shapes_joined_specks(rng):
     return grid
 
 
+def shapes_label_reuse_after_merge(rng):
+    """A merge's survivor label freed and taken again before the next merge, which has it as loser.
+
+    A (1, 0) and B (3, 0) meet at (2, 1): B keeps its label and takes A's number. Both labels are free
+    again by row 4, where two specks take the two labels held ready, so that R (3, 5) takes A's label
+    and L (1, 6) the one B had. At (2, 7) L merges into R, with no merge in between, so L's entry must
+    read as the new region's (no number), not B's. R and L start in tile (0, 0), whose first labeled
+    quad was A, so neither has a number."""
+    grid = kind_grid(32, 256)
+    put(grid, 0, 1, "plain")
+    put(grid, 0, 3, "mclip")
+    for x in (1, 2, 3):
+        put(grid, 1, x, "mclip")
+    put(grid, 4, 10, "plain")
+    put(grid, 4, 12, "plain")
+    put(grid, 5, 3, "lclip")
+    put(grid, 6, 3, "lclip")
+    put(grid, 6, 1, "sdark")
+    for x in (1, 2, 3):
+        put(grid, 7, x, "sdark")
+    return grid
+
+
+def shapes_merge_after_requests(rng):
+    """Two merges in a row that share a label, with five numbers given out between them.
+
+    The arch L (legs at columns 65 and 233, top in row 20) and the bars P (column 63) and Q (column
+    235) start below row 0's specks, one in each tile column, so none of them has a number in tile
+    row 0. In row 32, the first of tile row 1, P merges into L at (64, 32), which then requests L's
+    first number; four specks in tile columns 3 to 6 take four more; and at (234, 32) L merges into Q,
+    which must take L's number."""
+    grid = kind_grid(64, 256)
+    for column in range(8):
+        put(grid, 0, 32 * column + 1, "plain")
+    for y in range(20, 32):
+        put(grid, y, 65, "mclip")
+        put(grid, y, 233, "mclip")
+    striped(grid, *cells([20], range(65, 234)), [("mclip", 1)], rng)
+    for y in range(25, 33):
+        put(grid, y, 63, "sdark")
+    for y in range(25, 32):
+        put(grid, y, 235, "lclip")
+    put(grid, 32, 34, "plain")
+    put(grid, 32, 64, "mclip")
+    for x in (112, 144, 176, 208):
+        put(grid, 32, x, "ldark")
+    put(grid, 32, 234, "lclip")
+    return grid
+
+
 def case_shapes():
     case = Case("shapes")
     rng = np.random.default_rng(20)
@@ -384,6 +434,11 @@ def case_shapes():
                          (shapes_joined_specks, 512)):
         config = sized(SHAPE_CONFIG, width, 64)
         grid = build(rng)
+        case.add_two_pass(config, recipe_quads(grid, config, rng))
+    # merges that share a label with the merge before them
+    for build in (shapes_label_reuse_after_merge, shapes_merge_after_requests):
+        grid = build(rng)
+        config = sized(SHAPE_CONFIG, 512, 2 * grid.shape[0])
         case.add_two_pass(config, recipe_quads(grid, config, rng))
     return case
 
@@ -1002,10 +1057,11 @@ def numbered_bars(labels, closing=23, join_row=512):
     return grid
 
 
-def bars_case(labels):
+def bars_case(labels, closing=23):
     """The numbered bars at the label limit of one LABELS, run by that build of the full-size testbench."""
-    case = Case("labels_%d_bars" % labels, labels=labels)
-    grid = numbered_bars(labels)
+    name = "labels_%d_bars" % labels if closing == 23 else "labels_%d_bars_c%d" % (labels, closing)
+    case = Case(name, labels=labels)
+    grid = numbered_bars(labels, closing=closing)
     config = sized(SHAPE_CONFIG, 2 * grid.shape[1], 2 * grid.shape[0])
     # Without jitter each bar repeats one quad, so the input lines pack well in git.
     case.add_two_pass(config, recipe_quads(grid, config, np.random.default_rng(150 + labels), jitter=0))
@@ -1018,6 +1074,31 @@ def case_labels_256_bars():
 
 def case_labels_128_bars():
     return bars_case(128)
+
+
+# The same bars with other shares of closes and merges in the joining row
+def case_labels_256_bars_c60():
+    return bars_case(256, closing=60)
+
+
+def case_labels_256_bars_c120():
+    return bars_case(256, closing=120)
+
+
+def case_labels_256_bars_c200():
+    return bars_case(256, closing=200)
+
+
+def case_labels_256_bars_c250():
+    return bars_case(256, closing=250)
+
+
+def case_labels_128_bars_c60():
+    return bars_case(128, closing=60)
+
+
+def case_labels_128_bars_c110():
+    return bars_case(128, closing=110)
 
 
 # LARGE CASES (project tests, not the testbench)
@@ -1091,7 +1172,9 @@ def case_every_number():
 BENCH_CASES = [case_workload, case_shapes, case_numbers, case_frames, case_small, case_errors, case_limits,
                case_tall, case_labels_256]
 # Too large to keep in the repository: written into the build folder by their make targets
-BUILD_CASES = [case_labels_256_bars, case_labels_128_bars]
+BUILD_CASES = [case_labels_256_bars, case_labels_128_bars, case_labels_256_bars_c60, case_labels_256_bars_c120,
+               case_labels_256_bars_c200, case_labels_256_bars_c250, case_labels_128_bars_c60,
+               case_labels_128_bars_c110]
 LARGE_CASES = [case_full_frame, case_review_region, case_comb_region, case_specks_frame, case_every_number]
 
 

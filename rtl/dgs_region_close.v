@@ -294,8 +294,14 @@ module dgs_region_close #(
     wire        table_any   = (q_table != q_write);
     wire        table_merge = (table_entry[18:17] == K_MERGE);
     wire        table_read  = table_any & an_space & (cmd_count < 5'd14);
-    wire [7:0]  table_label = (table_merge & t_phase) ? table_entry[8:1] : table_entry[16:9];
-    wire        table_step  = ~table_merge | t_phase;
+    // A merge whose loser is the survivor of the merge read just before it needs no loser read:
+    // the loser's entry is that merge's result, kept in the loser registers below.
+    reg         chain_valid;
+    reg  [7:0]  chain_label;
+    wire        table_chain = table_merge & ~t_phase & chain_valid & (table_entry[16:9] == chain_label);
+    wire        table_phase = t_phase | table_chain;
+    wire [7:0]  table_label = (table_merge & table_phase) ? table_entry[8:1] : table_entry[16:9];
+    wire        table_step  = ~table_merge | table_phase;
 
     wire [63:0] eqt_rdata;
 
@@ -321,7 +327,8 @@ module dgs_region_close #(
     wire [51:0] hist_entries = {hist_entry[3], hist_entry[2], hist_entry[1], hist_entry[0]};
     wire [12:0] r2_stored    = fresh[r2_label[LABEL_W-1:0]] ? 13'd0 : r2_entry;
     wire [12:0] read_now     = latest(r2_label, r2_stored, hist_labels, hist_entries, hist_valid);
-    wire [12:0] loser_now    = latest(loser_label, loser_entry, hist_labels, hist_entries, hist_valid);
+    // The loser registers follow every engine write to their label, so they need no correction.
+    wire [12:0] loser_now    = loser_entry;
 
     wire        merge_done   = r2_valid & (r2_kind == 2'd1);
     wire        close_done   = r2_valid & (r2_kind == 2'd2);
@@ -387,7 +394,17 @@ module dgs_region_close #(
             hist_valid <= 4'd0;
             wq_valid   <= 1'b0;
             an_valid   <= 1'b0;
+            chain_valid <= 1'b0;
         end else begin
+            // A label taken again names a new region. It is never taken in the cycle in which a
+            // merge naming it as survivor is read: that merge entered the queue before the label's
+            // close, and the label is freed only after the close.
+            if (table_read && table_merge && table_phase) begin
+                chain_label <= table_entry[8:1];
+                chain_valid <= 1'b1;
+            end else if (take_label && (l_label == chain_label)) begin
+                chain_valid <= 1'b0;
+            end
             if (table_read) begin
                 t_phase <= ~table_step;
                 if (table_step)
@@ -401,7 +418,7 @@ module dgs_region_close #(
             hist_valid <= hist_kept;
             an_valid <= request_done;
         end
-        r1_kind  <= (table_entry[18:17] == K_CLOSE) ? 2'd2 : ((table_entry[18:17] == K_REQUEST) ? 2'd3 : {1'b0, t_phase});
+        r1_kind  <= (table_entry[18:17] == K_CLOSE) ? 2'd2 : ((table_entry[18:17] == K_REQUEST) ? 2'd3 : {1'b0, table_phase});
         r1_label <= table_label;
         r1_tile  <= table_entry[7:1];
         r1_slot  <= q_table[4:0];
@@ -413,6 +430,11 @@ module dgs_region_close #(
         if (r2_valid && (r2_kind == 2'd0)) begin
             loser_label <= r2_label;
             loser_entry <= read_now;
+        end else if (merge_done) begin
+            loser_label <= r2_label;
+            loser_entry <= loser_older ? loser_now : read_now;
+        end else if (eng_write && (r2_label == loser_label)) begin
+            loser_entry <= eng_entry;
         end
         wq_label <= eqt_wlabel;
         wq_entry <= eqt_wentry;
