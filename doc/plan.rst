@@ -172,14 +172,17 @@ numbers on demand, at most one for each tile (Creation numbers above). Its own r
 tile builder (N1), two queue entries in one cycle (N2), closes without a number (N3) and a separate 20-bit region
 count (N4).
 
-The RTL of revision 1.1 is frozen at commit b8724bb. It keeps one registered copy of the pixel reset for every unit,
+The RTL of revision 1.1 is frozen at commit 6547119. It keeps one registered copy of the pixel reset for every unit,
 so that the netlist's registers pair one to one with the RTL's, and it holds three mends of the freeze before it
 (3eac573): each configuration transfer carries its own copy of the committed set, so a commit is never lost to the
 re-send after a pixel reset; a new label's equivalence table entry reads empty through a flop instead of a clear that
 took table cycles; and a frame without a valid set takes every field's reset value. The committed set, the pixel
 domain's copy and the frame's active set have no reset of their own, since each is read only under a flag that the
 reset clears; that keeps the start utilization on release 1.0's outline within the 54% target after the copy in
-transfer added 354 registers. Release 1.0's RTL was frozen at commit cbbf4b4.
+transfer added 354 registers (b8724bb). The last step, 6547119, lets a merge whose loser is the survivor of the merge
+read just before it skip its loser read, so that a run of merges every second quad no longer fills every equivalence
+table cycle: at LABELS = 256 a constructed frame of numbered bars had set cause 2 at b8724bb (Sizes and margins).
+Release 1.0's RTL was frozen at commit cbbf4b4.
 
 Units
 ~~~~~
@@ -297,6 +300,10 @@ number and a number-valid bit, and a new label's entry reads as no number from i
 * A merge reads the loser's entry, then the survivor's. When both have numbers, the survivor keeps the smaller one and
   the creation table links the larger to it. When only the loser has one, the survivor's entry takes it, and otherwise
   the survivor's entry stays as it is. In every case the loser's totals are added to the survivor's accumulators.
+  A merge whose loser is the survivor of the merge read just before it reads only its survivor: the loser registers
+  hold the earlier merge's result and follow every engine write to their label, such as a number that a request
+  between the two merges gives it. The mark is cleared when its label is taken again, since the label then names a new
+  region.
 * A close reads its root's entry. A region with a number has its accumulators read and scored, and its source is
   written into that number's creation table entry, as in release 1.0. A region without a number reads no
   accumulators, is not scored and retires at its equivalence table read, so it takes no place in the score queue and
@@ -536,42 +543,48 @@ Sizes and margins
      - Merges and requests can't wait. A merge needs the up neighbour unflagged and the up-right one flagged, so the
        next quad can't merge, and merges come at most every second quad. A tile makes one request a tile row, so a
        window of n quads in a row holds at most ceil(n/32) + 1 requests, and a quad can push a merge and a request
-       together. The engine takes a merge in two equivalence table reads and two accumulator slots (and two creation
-       table cycles when both regions are numbered), a request in one read, a numbered close in one read, one
-       accumulator slot and two creation table cycles, a numberless close in one read, and a new label in none. Closes
-       stop when 16 entries are in use. The stop is registered and sees the queue two cycles late, so closes leave at
-       most 19 entries. A run of merges every second quad keeps the table reads and the accumulator slots exactly busy,
-       and the quads' running sum carries from each loser to its survivor, so the run makes no flush. Inside the run a
-       request delays every merge behind it by one cycle, so it adds one entry until it is read and half an entry after.
-       A row holds at most LABELS - 4 merges, because each removes a root and at most LABELS - 3 labels are live. At
-       LABELS = 128 a run spans at most 247 quads and 9 requests, so the peak is 19 + 5 + 2 (requests not yet read) = 26
-       of 32 entries. At LABELS = 256 it spans at most 503 quads and 17 requests, a peak of 19 + 9 + 2 = 30 of 32. A
-       stop at 24 would pass 32 at either size. Reads that pause for 14 waiting creation table commands add to the
-       backlog as requests do and are not counted here.
+       together. The engine takes a merge in two equivalence table reads, or one when its loser is the survivor of the
+       merge read just before it, and two accumulator slots (and two creation table cycles when both regions are
+       numbered), a request in one read, a numbered close in one read, one accumulator slot and two creation table
+       cycles, a numberless close in one read, and a new label in none. Closes stop when 16 entries are in use. The
+       stop is registered and sees the queue two cycles late, so closes leave at most 19 entries. A run of merges every
+       second quad keeps the accumulator slots exactly busy, and the quads' running sum carries from each loser to its
+       survivor, so the run makes no flush. Inside the run a request delays every merge behind it by one cycle, so it
+       adds one entry until it is read and half an entry after. A row holds at most LABELS - 4 merges, because each
+       removes a root and at most LABELS - 3 labels are live. At LABELS = 128 a run spans at most 247 quads and 9
+       requests, so the peak is 19 + 5 + 2 (requests not yet read) = 26 of 32 entries. At LABELS = 256 it spans at
+       most 503 quads and 17 requests, a peak of 19 + 9 + 2 = 30 of 32. A stop at 24 would pass 32 at either size.
+       Reads that pause for 14 waiting creation table commands add to the backlog as requests do and are not counted
+       here. The numbered bars below, where they do pause, peak at 19 entries at either size.
    * - merge and close row time
      - Each row marker needs the merges and requests of the row before, and the closes sent in its own row, taken from
        the queue by then. A merge in row y + 1 at x needs row y unflagged at x and flagged at x + 1, and a close sent in
        row y + 1 needs row y unflagged beside the closed region, so their columns never meet and 2M + C <= Wq for the M
-       merges and C closes of row y + 1. With at most NTX requests, a row's reads pass its length only when merges fill
-       it, by at most NTX, and that rest is due at the next row end. Isolated specks cost one read a close and none a
-       new label, so rows of 126 specks at 256 quads a row need 126 reads each. Closes enter as soon as the queue has
-       room, in any cycle whose quad can't merge or request, and only a run of merges from the row start holds them
-       back. They then get in until about 16 merges wait (about 25 closes, a backlog of about 28 cycles), and the rest
-       enter after the run. The closed regions take two columns each outside the run, so at least 2C cycles follow it
-       for C + R reads, R being the run's requests, and C - R - 2 cycles are left at the row marker. At LABELS = 256 a
-       held-back close means C >= 26, which leaves labels for at most 226 merges over 455 quads with 16 requests, so 8
-       cycles are left. At LABELS = 128 such a run has at most 8 requests, and 16 cycles are left. These margins count
-       numberless closes. When every region holds a number, each merge of the run links two numbers and keeps the
-       creation table exactly busy, each numbered close adds two creation table cycles, and the reads pause at 14
-       waiting commands, so fewer closes get in during the run and the backlog after it is larger. At LABELS = 256 this
-       misses the row marker. The case is a frame of 1,014 x 1,030 pixels with bars one quad wide at the odd columns 1
-       to 459 down to row 511 and at the even columns 462 to 506 down to row 510, the bar at column x starting at row
-       32j with j = floor((31 - (x mod 32)) / 2), so that it is its tile's first labeled quad there and takes a number
-       of its own, and row 512 flagged from column 0 to 460. Its 253 labels are all live, the run holds 229 merges, and
-       at the marker that ends row 512 one of the 23 numbered closes is still in the queue, so the frame sets cause 2.
-       At LABELS = 128 a row is at least 256 quads, 5 more than such a frame needs, and the same construction simulated
-       there leaves 12 cycles. Mixes of run flushes and merges that keep the accumulators busier than one slot a cycle
-       are not ruled out here, and they are left to cause 2 as in release 1.0.
+       merges and C closes of row y + 1. A merge at x + 2 or x + 3 after a merge at x has that merge's survivor as its
+       loser, since its quad's root reaches row y through x + 1, the earlier merge's up-right quad. In a run of merges
+       every second quad each merge after the first thus reads only its survivor, and the run takes half the table
+       reads. Isolated specks cost one read a close and none a new label, so rows of 126 specks at 256 quads a row need
+       126 reads each. When every region holds a number, three ports set the row time: the accumulator slots (two a
+       merge, one a numbered close), the creation table (two cycles a link or a numbered close, and one to clear a word
+       at every fourth new number) and the table reads, which pause while 14 commands wait for the creation table. A
+       close sent in row y + 1 also needs the columns beside its region unflagged in row y, so a numbered close takes
+       about two columns there, as a merge does, and a row's creation table work is about its length Wq at most, plus
+       its clears. Each link and each numbered close also uses up a numbered live region, of which there are at most
+       LABELS - 3, so at LABELS = 256 only rows up to about 510 quads can be filled. The last close of a row is read,
+       and leaves the queue, once at most 13 commands wait before it, so up to 26 cycles of creation table work may
+       still be left at the marker. This is a count, not a proof: the work left over from the row before and the order
+       of closes among the merges are not bounded here. The frame that it points to is 1,014 x 1,030 pixels, with bars
+       one quad wide at the odd columns 1 to 459 down to row 511 and at the even columns 462 to 506 down to row 510, the
+       bar at column x starting at row 32j with j = floor((31 - (x mod 32)) / 2), so that it is its tile's first
+       labeled quad there and takes a number of its own, and row 512 flagged from column 0 to 460. Its 253 labels are
+       all live, the run holds 229 merges that each link two numbers, and 23 numbered closes are sent in row 512: 504
+       creation table cycles in a row of 507 quads. With two reads a merge (b8724bb) the run filled every read cycle,
+       and one close missed the row marker by one cycle (cause 2). With the chained read (6547119) the last due entry
+       leaves the queue 11 cycles before the marker, and 12 to 13 cycles before it when 60 to 250 of the bars close
+       instead (``make test-labels-256-bars``, ``make test-bars-mix``; the cycles come from a scratch probe,
+       doc/verification.rst). At LABELS = 128 the bars take 251 quads of a row of at least 256 and leave 16 cycles (18
+       and 19 with 60 and 110 closing). Mixes of run flushes and merges that keep the accumulators busier than one slot
+       a cycle are not ruled out here, and they are left to cause 2 as in release 1.0.
    * - pass-two latency
      - eight registers from the input register to the output register: 8 cycles against the cap of 9, one cycle of
        margin.

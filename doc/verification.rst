@@ -80,8 +80,9 @@ Runs
        sink always ready; prints ``FIGURE quads_per_kcycle`` and ``FIGURE apply_latency_cycles``, and gives the
        activity for power
    * - shapes
-     - stripes joined into a chain in one row, a comb of 64 bars, staircases, diagonal contacts, label reuse, and
-       128 specks in a 256-quad row joined and then closed (review R1, S3)
+     - stripes joined into a chain in one row, a comb of 64 bars, staircases, diagonal contacts, label reuse, 128
+       specks in a 256-quad row joined and then closed (review R1, S3), a merge's survivor label freed and taken by the
+       next merge's loser, and two merges that share a label with five numbers given out between them
    * - numbers
      - labels exhausted (cause 0) with fallback output, 4,224 isolated specks with at most 96 labels live and no
        fallback, read back through NUMBERS and a REGIONS above 4,095, a different first region in each of 128 tiles,
@@ -362,10 +363,22 @@ on three cores.
 
 The bars cases keep every label live in bars one quad wide, each the first region of its tile and so numbered, and
 join all but 23 of them in one row, a merge every second quad that links two numbers, while the other 23 close.
-``make test-labels-256-bars`` fails on the present RTL with cause 2 (CAUSES 0x04, 51,320 of 261,105 output quads
-differ), because the creation table's two-cycle commands pause the equivalence table reads at 14 waiting commands and
-one close is still in the queue at the row marker that ends row 512. It is a listed miss and stays out of CI, while the
-same frame at LABELS = 128 passes ``make test-labels-128-bars`` and runs in CI.
+``make test-labels-256-bars`` failed on the RTL of b8724bb with cause 2 (CAUSES 0x04, 51,320 of 261,105 output quads
+differ): each merge took two equivalence table reads, so the run kept the reads busy in every cycle, and one close
+was still in the queue at the row marker that ends row 512. On 6547119, where a merge whose loser is the survivor of
+the merge before it takes one read, it passes with every output quad equal, and so does ``make
+test-labels-128-bars``; both run in CI. ``make test-bars-mix`` (not in CI) runs the same bars with 60, 120, 200 and
+250 of them closing at LABELS = 256, and 60 and 110 at LABELS = 128, and passes all six on 6547119. A probe in a
+scratch copy of that RTL (not committed) measured the time from the last due entry's exit from the queue to the row
+marker that ends row 512: 11 cycles for the 256 bars and 12 to 13 in its four mixes, 16 cycles for the 128 bars and
+18 to 19 in its two mixes, with at most 19 queue entries and 15 waiting creation table commands. These frames are
+constructions of the worst case that doc/plan.rst (Sizes and margins) argues for; they are not a proof.
+
+Three mutants of the chained read were made by hand and run: the mark never set (``make test-labels-256-bars`` fails
+with cause 2), the mark kept when its label is taken again (``test=shapes`` fails in frame 3, a survivor label freed
+and taken by a new region that is the next merge's loser) and the loser registers not following a number given to
+their label between two chained merges (``test=shapes`` fails in frame 4, five numbers given out between the
+merges). All three are caught. The two shapes frames pass on b8724bb as well, which has no chained read.
 
 Gate level and own checks
 -------------------------

@@ -17,9 +17,9 @@ unit, the M9 supply straps and the signal pins on the north and west edges.
 
 Figures in this section and in the table's revision 1.1 column come from run layout-1.1-03 (runs/layout_1_1_03.rst),
 laid out in the working checkout from the RTL of f75d2ef and the flow and constraints of 5c03f96. It is not a release
-run, and its RTL is one step behind the freeze.
+run, and its RTL is two steps behind the freeze.
 
-Revision 1.1 is in the RTL, frozen at commit b8724bb (doc/plan.rst gives the freeze and why it moved). It gives a
+Revision 1.1 is in the RTL, frozen at commit 6547119 (doc/plan.rst gives the freeze and why it moved). It gives a
 region a creation number only when the region first becomes a tile's region (design review S5, with the revision's
 own findings N1 to N4 in doc/design_review.rst), so a noisy frame with more than 3,072 regions no longer falls back
 unless it overflows the live labels. The freeze of f75d2ef adds three mends: each configuration transfer carries its
@@ -31,11 +31,20 @@ passes on it (doc/verification.rst). The bench passes all 16 items against the m
 its draws, `make test-labels-256` and `make test-labels-128-bars` pass, and `make test-large` passes its five
 full-size frames.
 
-The freeze's last step, b8724bb, takes the reset off the three configuration set registers that are read only under
-a flag that the reset clears. The copy in transfer had added 354 registers, and the figures check read 55.23% start
-utilization on release 1.0's locked outline for layout-1.1-03, over the 54% target's point. With b8724bb a synthesis
-and floorplan in a scratch build read 54.92%, CI's floorplan check passes, and the bench, `make xcheck` and both
-mutant draws pass. b8724bb has not been laid out.
+b8724bb takes the reset off the three configuration set registers that are read only under a flag that the reset
+clears. The copy in transfer had added 354 registers, and the figures check read 55.23% start utilization on release
+1.0's locked outline for layout-1.1-03, over the 54% target's point; with b8724bb a scratch synthesis and floorplan
+read 54.92%.
+
+The freeze's last step, 6547119, lets a merge whose loser is the survivor of the merge read just before it skip its
+loser read, so that a run of merges every second quad takes half the equivalence table reads instead of all of them.
+At LABELS = 256 a constructed legal frame of numbered bars (every label live and numbered, one row of 229 merges that
+each link two numbers, and 23 numbered closes) had set cause 2 on b8724bb; `make test-labels-256-bars` now passes
+with every output quad equal and runs in CI, and `make test-bars-mix` passes the same bars with 60 to 250 of them
+closing at both ends of the LABELS range. The last due entry leaves the queue 11 cycles before the row marker at
+LABELS = 256 and 16 at LABELS = 128 (a scratch probe; doc/verification.rst), with the creation table now the busiest
+port. Three hand mutants of the change are caught. A scratch synthesis and floorplan of 6547119 read 54.88% start
+utilization. 6547119 has not been laid out yet.
 
 In shift and capture the tester drives `clk_pix` and `clk_ring` from one test clock, so the constraints of those modes
 time the paths between them as within one clock, setup and hold, and the flow repairs that hold. Only mission mode
@@ -80,14 +89,12 @@ power and area figures are still release 1.0's except where a passage names layo
 
 Still open:
 
-* Release 1.1 (above): the layout of the frozen RTL (b8724bb), with a base sign-off that passes every check in one
+* Release 1.1 (above): the layout of the frozen RTL (6547119), with a base sign-off that passes every check in one
   run. layout-1.1-03's own figures check failed on its start utilization (55.23%), which b8724bb mends.
-* At LABELS = 256 a constructed legal frame still sets cause 2 (`make test-labels-256-bars`, a listed miss, not in
-  CI): every label live and numbered, one row of 229 merges that each link two numbers, and 23 numbered closes. The
-  creation table's two-cycle commands pause the equivalence table reads at 14 waiting commands, and one close misses
-  the row marker by one cycle (doc/plan.rst, Sizes and margins). The same frame at LABELS = 128 passes with 12 cycles
-  to spare, but no proof covers every frame at either size. Mending it changes the merge engine, so the RTL freeze
-  would move again.
+* The merge engine's row budget at LABELS = 256 rests on a count and on constructed frames, with 11 cycles to spare
+  in the worst one built (doc/plan.rst, Sizes and margins); no proof covers every frame at either end of the LABELS
+  range, and mixes of run flushes and merges that keep the accumulators busier than one slot a cycle are left to
+  cause 2 as in release 1.0.
 * DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. The draws that reach
   every window (35 seeds on this layout) are planned in runs/layout_1_1_03.rst. Seeds 0, 2413, 9728, 5485, 9832 and
   4294 have been drawn on the base, 291 of 435 windows with 0 judged markers, and the ECO's database has seed 0's 87
@@ -191,7 +198,7 @@ folder, this one command rebuilds every result of a release (3 h 6 min in releas
 
 It runs `signoff run signoff/aegaeon_dgs.toml --only lock,design,bench,coverage` and `--only mutants` with the
 default draw and with `--seed 1` (the bench against the model's cases), the model's self-test, the label-limit
-frames at LABELS = 256 and the numbered-bars frame at LABELS = 128 (`make test-labels-256`, `make
-test-labels-128-bars`), the flow through global placement with its gate on unconstrained endpoints, unmatched constraints,
+frames at LABELS = 256 and the numbered-bars frames at LABELS = 256 and 128 (`make test-labels-256`, `make
+test-labels-256-bars`, `make test-labels-128-bars`), the flow through global placement with its gate on unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, `signoff run --early` on the placed database, and the floorplan check (also
 seen to fail on a spoiled floorplan). `.ci/run` installs what it needs and calls it.
