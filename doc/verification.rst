@@ -135,8 +135,8 @@ Results
 -------
 
 From signoff runs with ``--only lock,design,bench,coverage`` (``make bench``) and ``--only mutants`` with the default
-draw and with ``--seed 1`` (``make mutants``) on commit 337af6d, whose RTL is revision 1.1's with the mends of
-f75d2ef:
+draw and with ``--seed 1`` (``make mutants``) on the RTL freeze, commit 6547119 (run in a worktree of it, with 3 and
+4 threads). The mutant figures equal those of commit 337af6d (the mends of f75d2ef):
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +158,11 @@ f75d2ef:
      - 8 cycles
      - at most 9
    * - lines covered
-     - 98.8% (1,523 of 1,542)
+     - 98.8% (1,521 of 1,540)
      - 98.7%
      - 90%
    * - branches covered
-     - 97.0% (733 of 756)
+     - 97.0% (740 of 763)
      - 97.1%
      - 90%
    * - mutants caught over all modules, default draw
@@ -306,7 +306,8 @@ Full-size tests
 testbench (tests/large/large_frame_tb.sv, ports only) and compares every output quad and the status. Before the runs,
 tests/large/region_leads.py recomputes the totals of every region of 2^17 quads or more and fails if the best score
 leads by 1/1024 of 16 * A or less, where the plan allows the dithered sums to choose differently from the model's exact
-ones. Results of ``make test-large`` on commit e31bbfc (revision 1.1), with release 1.0's cycles (commit cbbf4b4):
+ones. Results of ``make test-large`` on commit e31bbfc (revision 1.1), with release 1.0's cycles (commit cbbf4b4). On
+the freeze, 6547119, all five pass again with the same cycle counts:
 
 .. list-table::
    :header-rows: 1

@@ -43,8 +43,9 @@ each link two numbers, and 23 numbered closes) had set cause 2 on b8724bb; `make
 with every output quad equal and runs in CI, and `make test-bars-mix` passes the same bars with 60 to 250 of them
 closing at both ends of the LABELS range. The last due entry leaves the queue 11 cycles before the row marker at
 LABELS = 256 and 16 at LABELS = 128 (a scratch probe; doc/verification.rst), with the creation table now the busiest
-port. Three hand mutants of the change are caught. A scratch synthesis and floorplan of 6547119 read 54.88% start
-utilization. 6547119 has not been laid out yet.
+port. Three hand mutants of the change are caught. On 6547119 the bench passes all 16 items, both mutant draws
+pass, `make xcheck` passes on the RTL and the netlist, and `make test-large` passes its five full-size frames. A
+scratch synthesis and floorplan of it read 54.88% start utilization. 6547119 has not been laid out yet.
 
 In shift and capture the tester drives `clk_pix` and `clk_ring` from one test clock, so the constraints of those modes
 time the paths between them as within one clock, setup and hold, and the flow repairs that hold. Only mission mode
@@ -127,8 +128,8 @@ Still open:
 | DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in 291 of 435 windows over six draws on the base, and in seed 0's 87 on the ECO | met where checked; 41 windows not drawn |
 | pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | 8 cycles | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | 1,000 | met |
-| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | 0 unknown samples, RTL and synthesized netlist (`make xcheck`, also on b8724bb) | met |
-| full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | five full-size cases pass on the RTL of b8724bb (`make test-large`), every output quad equal | met |
+| no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | 0 unknown samples, RTL and synthesized netlist (`make xcheck`, also on 6547119) | met |
+| full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | five full-size cases pass on the RTL of 6547119 (`make test-large`), every output quad equal | met |
 | coverage 90% of lines and branches | 98.7% and 97.1% | release-1.0 | 98.8% and 97.0% | met (in CI) |
 | about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | 112,981 after synthesis (111,430 with b8724bb) | over the estimate |
 
