@@ -556,9 +556,9 @@ The tester drops ``scan_en`` between the last shift edge and the capture edge. I
 the test period (4 ns) and a minimum of 0 against ``clk_pix``. With both clocks timed as the one test clock, that
 budget also reaches the ``clk_ring`` flops of chain 15. Its tree to every scan flop's SE pin and every clock gate's test
 enable must then settle within one test-clock period, and must not reach a flop before the preceding shift edge has
-been taken. The tree is built from the placement: 463 buffers in four levels to 13,532 pins, 441 ps of insertion at SS
-(layout-1.1-03, ``make scan-enable-report`` on the fix stage's database). Its worst setup slack there is +5.3 ns and its
-worst hold slack +116.6 ps, so the test clock and the 4 ns budget leave room.
+been taken. The tree is built from the placement: 464 buffers in four levels to 13,541 pins, 442.8 ps of insertion at
+SS (layout-1.1-04, ``make scan-enable-report`` on the fix stage's database). Its worst setup slack there is +5.29 ns and
+its worst hold slack +99.0 ps, so the test clock and the 4 ns budget leave room.
 
 Open items and estimates
 ------------------------

@@ -6,10 +6,12 @@ kit's SS Liberty) with 5% derate and 35 ps uncertainty, against the ``clk_pix`` 
 placement parasitics up to place-04, from the flow's own report after the tree and global route in the cts-grt runs,
 and from the signoff command on the extracted layout from route-01 on. Hold, overflow and DRC are reached only
 after routing. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for both levels (rows ``aegaeon_dgs`` and
-``aegaeon_dgs_eco``), from the databases of clean-01, eco-900-01 and release-1.0, which are the same. ``signoff_release_1_0.txt`` and
+``aegaeon_dgs_eco``) from the databases of layout-1.1-04; release 1.0's, from clean-01, eco-900-01 and release-1.0,
+are in its commit 7fbf00a. ``signoff_release_1_0.txt`` and
 ``signoff_eco_release_1_0.txt`` hold the verdict lines of release-1.0, ``signoff_fix_01.txt`` and
 ``signoff_eco_900_01.txt`` those of fix-01 and eco-900-01. ``timing_release_1_0.txt`` is a short excerpt of both
-revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base's verdict lines of layout-1.1-01; layout-1.1-02's are quoted in its record.
+revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base's verdict lines of layout-1.1-01; layout-1.1-02's are quoted in its record. ``signoff_layout_1_1_04.txt`` holds the
+check lines of both levels of layout-1.1-04.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +275,17 @@ revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base'
      - 112,981
      - release 1.0's
      - layout_1_1_03.rst
+   * - layout-1.1-04
+     - 6547119 (the 1.1 freeze), constraints and flow of 5c03f96, working checkout, release 1.0's outline
+     - ``make signoff`` (the ECO's round committed in between, then ``make signoff-eco``); base ``SIGNOFF FAIL``:
+       record alone (release 1.0's figures), ECO ``SIGNOFF FAIL``: record alone; every own check passed;
+       ``--record`` on both databases then
+     - +11.7 ps
+     - 0 ps
+     - +5.0 ps after the 352-swap round (sign-off)
+     - +2.1 ps at FF, every mode
+     - 0
+     - 0 judged deck markers in seed 0's 87 windows
+     - 111,288
+     - release 1.0's
+     - layout_1_1_04.rst

@@ -9,43 +9,37 @@ one flat ASAP7 block, `aegaeon_dgs`, built with OpenROAD-flow-scripts, to be sig
 
 ![Routed 865 MHz layout: SRAM and register-file macros, cells by unit, M9 straps, signal pins](runs/routed.png)
 
-The routed 865 MHz base of revision 1.1 (run layout-1.1-03; `make routed-image`, from the fix stage's GDS): the eight
+The routed 865 MHz base of revision 1.1 (run layout-1.1-04; `make routed-image`, from the fix stage's GDS): the eight
 256 x 64 SRAMs along the south edge, the five register files in the south-east corner, the standard cells coloured by
 unit, the M9 supply straps and the signal pins on the north and west edges.
 
 ## State
 
-Figures in this section and in the table's revision 1.1 column come from run layout-1.1-03 (runs/layout_1_1_03.rst),
-laid out in the working checkout from the RTL of f75d2ef and the flow and constraints of 5c03f96. It is not a release
-run, and its RTL is two steps behind the freeze.
+Figures in this section and in the table's revision 1.1 column come from run layout-1.1-04 (runs/layout_1_1_04.rst),
+laid out in the working checkout from the RTL freeze, commit 6547119, with the flow and constraints of 5c03f96, on 12
+threads. It is not a release run.
 
 Revision 1.1 is in the RTL, frozen at commit 6547119 (doc/plan.rst gives the freeze and why it moved). It gives a
 region a creation number only when the region first becomes a tile's region (design review S5, with the revision's
 own findings N1 to N4 in doc/design_review.rst), so a noisy frame with more than 3,072 regions no longer falls back
-unless it overflows the live labels. The freeze of f75d2ef adds three mends: each configuration transfer carries its
+unless it overflows the live labels. The freeze holds three mends of f75d2ef: each configuration transfer carries its
 own copy of the committed set, so a commit made after a read of busy 0 is never lost to the re-send after a pixel
 reset, and busy shows only commits; a new label's equivalence table entry reads empty through a flop a label rather
-than a clear that took table cycles, which had set cause 2 on rows of isolated specks at LABELS = 256; and a frame
-without a valid set takes every register's reset value. Each mend has a test that failed on the RTL before it and
-passes on it (doc/verification.rst). The bench passes all 16 items against the model, `make mutants` passes both of
-its draws, `make test-labels-256` and `make test-labels-128-bars` pass, and `make test-large` passes its five
-full-size frames.
+than a clear that took table cycles; and a frame without a valid set takes every register's reset value. b8724bb
+takes the reset off the three configuration set registers that are read only under a flag that the reset clears,
+which brings the start utilization back within a point of the 54% target (55.23% in layout-1.1-03, 54.88% now). The last
+step, 6547119, lets a merge whose loser is the survivor of the merge read just before it skip its loser read, so that
+a run of merges every second quad takes half the equivalence table reads instead of all of them. At LABELS = 256 a
+constructed legal frame of numbered bars (every label live and numbered, one row of 229 merges that each link two
+numbers, and 23 numbered closes) had set cause 2 on b8724bb.
 
-b8724bb takes the reset off the three configuration set registers that are read only under a flag that the reset
-clears. The copy in transfer had added 354 registers, and the figures check read 55.23% start utilization on release
-1.0's locked outline for layout-1.1-03, over the 54% target's point; with b8724bb a scratch synthesis and floorplan
-read 54.92%.
-
-The freeze's last step, 6547119, lets a merge whose loser is the survivor of the merge read just before it skip its
-loser read, so that a run of merges every second quad takes half the equivalence table reads instead of all of them.
-At LABELS = 256 a constructed legal frame of numbered bars (every label live and numbered, one row of 229 merges that
-each link two numbers, and 23 numbered closes) had set cause 2 on b8724bb; `make test-labels-256-bars` now passes
-with every output quad equal and runs in CI, and `make test-bars-mix` passes the same bars with 60 to 250 of them
-closing at both ends of the LABELS range. The last due entry leaves the queue 11 cycles before the row marker at
-LABELS = 256 and 16 at LABELS = 128 (a scratch probe; doc/verification.rst), with the creation table now the busiest
-port. Three hand mutants of the change are caught. On 6547119 the bench passes all 16 items, both mutant draws
-pass, `make xcheck` passes on the RTL and the netlist, and `make test-large` passes its five full-size frames. A
-scratch synthesis and floorplan of it read 54.88% start utilization. 6547119 has not been laid out yet.
+Each mend has a test that failed on the RTL before it and passes on it (doc/verification.rst). On 6547119 the bench
+passes all 16 items against the model, `make mutants` passes both of its draws, `make test-labels-256`, `make
+test-labels-256-bars` and `make test-labels-128-bars` pass in CI, `make test-bars-mix` passes the bars with 60 to 250
+of them closing at both ends of the LABELS range, `make xcheck` passes on the RTL and the netlist, and `make
+test-large` passes its five full-size frames. In the numbered bars the last due entry leaves the queue 11 cycles
+before the row marker at LABELS = 256 and 16 at LABELS = 128 (a scratch probe), with the creation table now the
+busiest port.
 
 In shift and capture the tester drives `clk_pix` and `clk_ring` from one test clock, so the constraints of those modes
 time the paths between them as within one clock, setup and hold, and the flow repairs that hold. Only mission mode
@@ -53,30 +47,34 @@ keeps them asynchronous, with the crossing bound of `constraints/crossings.sdc`.
 configurations apply to `func`, and the clocks are declared related, which the crossings check honours wherever an
 SDC times them together.
 
-Base (865 MHz) on layout-1.1-03, `make signoff-base NUM_CORES=8`:
+Base (865 MHz) on layout-1.1-04, from `make signoff NUM_CORES=12` on commit babae79:
 
-    SIGNOFF FAIL aegaeon_dgs (not signed off): 27 passed; failed: crossings, record; not applicable: frozen,
-    antenna, rebuilt, levels, faults
-
-That run read the configuration from before the clocks were declared related, and capture had 408 crossings without
-an entry. `signoff run --only crossings` with the configuration of 5c03f96 then passed 8 of 8 items. record fails
-because `runs/signoff.csv` still holds release 1.0's figures (synthesis cells, cell area, wire length, timed and
-excepted endpoints). Every other check passed: setup +14.6 ps at SS and hold +3.6 ps at FF in every mode, capture
-setup +4.19 ns, rtl 7 of 7, lvs, the DRC of seed 0's 87 windows, IR drop 1.29%, power 86.0 mW.
-
-The 900 MHz ECO round on it swaps 328 cells to SLVT (322 from LVT, 6 from RVT; 0.27% of instances) and takes the
-flow's setup at 1,111 ps from -29.1 ps to +5.0 ps. It is committed as `eco/round1_instances.txt`, and `make eco`
-fails if a rebuilt round differs. The ECO level's sign-off (`make signoff-eco NUM_CORES=6`):
-
-    SIGNOFF FAIL aegaeon_dgs_eco (not signed off): 28 passed; failed: rtl, record; not applicable: antenna,
+    SIGNOFF FAIL aegaeon_dgs (not signed off): 28 passed; failed: record; not applicable: frozen, antenna,
     rebuilt, levels, faults
 
-Setup is +5.0 ps at 1,111 ps and hold +3.6 ps at FF, frozen passes (24 of 24, every layer held), power is 87.9 mW.
-Its rtl check read the RTL files a second time while the working checkout already held b8724bb's, and failed on
-1,438 registers; rerun alone on the RTL of the layout (a worktree of 5c03f96), it passed 7 of 7 items in 753 s. With that, every check of the ECO level passed but record. record fails on release 1.0's figures, as for the base.
+record failed because `runs/signoff.csv` held release 1.0's figures (cell area, wire length, timed and excepted
+endpoints). Every other check passed: setup +11.7 ps at SS and +171.5 ps at TT, hold +2.1 ps at FF and +11.8 ps at SS
+in every mode (capture's hold between the clocks included), capture setup +3.97 ns, rtl 7 of 7, crossings 8 of 8,
+lvs, the DRC of seed 0's 87 windows, IR drop 1.29% on VDD and 1.23% on VSS, power 86.1 mW. All eight own checks of the
+base passed, among them the figures check at 54.88% start utilization.
+
+The 900 MHz ECO round on it swaps 352 cells to SLVT (343 from LVT, 9 from RVT; 0.29% of instances) and takes the
+flow's setup at 1,111 ps from -33.3 ps to +5.0 ps. It is committed as `eco/round1_instances.txt` (d6a2fba), and
+`make eco` fails if a rebuilt round differs. The ECO level's sign-off (`make signoff-eco NUM_CORES=7`):
+
+    SIGNOFF FAIL aegaeon_dgs_eco (not signed off): 29 passed; failed: record; not applicable: antenna,
+    rebuilt, levels, faults
+
+Setup is +5.0 ps at 1,111 ps and hold +2.1 ps at FF, frozen passes (24 of 24, every layer held), power is 88.0 mW,
+and record failed on release 1.0's figures as for the base (and on 0.30% of instances touched against 0.24%).
+`signoff run --record` on both databases then wrote this layout's figures into `runs/signoff.csv`, which a release
+run, laying out the same commits again, is held to. Those two runs, in which record does not apply, read
+`SIGNOFF PASS aegaeon_dgs: 28 passed` and `SIGNOFF PASS aegaeon_dgs_eco: 29 passed` (runs/signoff_layout_1_1_04.txt).
+They were made in the working checkout, with the ECO round committed between the base's run and the ECO's, so they
+do not stand for the release run that the revision still needs.
 
 **Release 1.1 is not made.** One `make release` from a fresh clone signs off both levels and writes both revisions'
-views; `runs/signoff.csv` is then taken from it. The table's release 1.0 column is commit 7fbf00a.
+views. The table's release 1.0 column is commit 7fbf00a.
 
 Release 1.0 is commit 7fbf00a, signed off at both levels by run release-1.0 (runs/release_1_0.rst). It stays
 buildable from its commit: clone the repository, `git checkout 7fbf00a`, put the locked limits beside the clone as
@@ -84,54 +82,56 @@ for any release, and run `make release NUM_CORES=12` (3 h 6 min in release-1.0).
 
 Each level is held to its own locked limits (`clk_pix` 1.156 ns and 1.111 ns in `func`), the die area is a locked
 goal, and the ECO's configuration freezes ports, logic, clock tree, placement, pins, outline and every routing and via
-layer, with a goal of at most 5% of the cells touched. The `scan_en` tree is built from the placement: 463 buffers in
-four levels, 441 ps of insertion at SS. doc/integration.rst describes both revisions for chip integration; its timing,
-power and area figures are still release 1.0's except where a passage names layout-1.1-03.
+layer, with a goal of at most 5% of the cells touched. The `scan_en` tree is built from the placement: 464 buffers in
+four levels, 442.8 ps of insertion at SS (`make scan-enable-report`). doc/integration.rst describes both revisions for
+chip integration; its timing, power and area figures are still release 1.0's except where a passage names a 1.1
+layout run.
 
 Still open:
 
-* Release 1.1 (above): the layout of the frozen RTL (6547119), with a base sign-off that passes every check in one
-  run. layout-1.1-03's own figures check failed on its start utilization (55.23%), which b8724bb mends.
+* Release 1.1 (above): one `make release` from a fresh clone of the freeze's layout commits, with both levels
+  `SIGNOFF PASS` (record included) and every own check passing in that run, and both revisions' views.
 * The merge engine's row budget at LABELS = 256 rests on a count and on constructed frames, with 11 cycles to spare
   in the worst one built (doc/plan.rst, Sizes and margins); no proof covers every frame at either end of the LABELS
   range, and mixes of run flushes and merges that keep the accumulators busier than one slot a cycle are left to
   cause 2 as in release 1.0.
-* DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. The draws that reach
-  every window (35 seeds on this layout) are planned in runs/layout_1_1_03.rst. Seeds 0, 2413, 9728, 5485, 9832 and
-  4294 have been drawn on the base, 291 of 435 windows with 0 judged markers, and the ECO's database has seed 0's 87
-  windows. The release lays the frozen RTL out again, and its draws are to be planned on its own routing.
-* The fix stage's split of slow clock leaves counts the tree builder's dummy loads as registers (two of its three
-  splits in layout-1.1-03), and inside its touch-up the timer has read wrong setup after RVT swaps
+* DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. For layout-1.1-04's
+  routing, seed 0 and 35 more draws reach every window (runs/layout_1_1_04.rst); the draws of layout-1.1-03 do not
+  carry over to it.
+* The port registers of `clk_pix` lie within 35.5 ps of the mean at SS in `func` (sign-off's bar is 57.8 ps), over
+  the 30 ps that this table has given since fix-01, which neither the plan nor the locked limits state.
+* The fix stage's split of slow clock leaves can count the tree builder's dummy loads as registers (one of its four
+  leaves in layout-1.1-04 held one), and inside its touch-up the timer has read wrong setup after RVT swaps
   (runs/layout_1_1_02.rst).
-* The cell count, 112,981 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
+* The cell count, 111,288 after synthesis, is over the plan's estimate of about 50,000 (`signoff/pending`,
   size-estimate).
 * Numbers of 1,024 and above are reached only by the full-size cases. A third mutant draw (seed 2) catches 23 of 30
   and stays under the bar; its survivors and two surviving hand mutants of the mends are listed in
   doc/verification.rst.
 * Figures that involve the SRAMs rest on the kit's typical-only macro views and are estimates.
 
-| target (specification) | release 1.0 | run | revision 1.1, run layout-1.1-03 (RTL f75d2ef, not signed off) | state of release 1.0 |
+| target (specification) | release 1.0 | run | revision 1.1, run layout-1.1-04 (RTL 6547119, not a release) | state of release 1.0 |
 |---|---|---|---|---|
-| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | release-1.0 | +14.6 ps at SS, +159.2 ps at TT (sign-off, every mode) | met |
-| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | release-1.0 | +3.6 ps at FF, +10.1 ps at SS, every mode, capture's hold between the two clocks included | met |
-| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.24% of placed cells, goal met); SLVT 0.34%; frozen with every layer held | release-1.0 (ECO) | 328 cells swapped (0.27% of instances); sign-off +5.0 ps setup at SS, +3.6 ps hold at FF; frozen with every layer held; every check but record passed (rtl in a rerun, above) | met |
-| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner; `scan_en` timed in capture, +2.17 ns setup at SS, +13.2 ps hold at FF | release-1.0 | met in every mode and corner, the two clocks timed as one test clock in shift and capture; capture setup +4.19 ns at SS; `scan_en` tree of 463 buffers in four levels, 441 ps insertion at SS | met |
+| `clk_pix` 865 MHz (1,156 ps) at freeze, SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +8.9 ps (extracted, every mode); +176.2 ps at TT | release-1.0 | +11.7 ps at SS, +171.5 ps at TT (sign-off, every mode) | met |
+| hold, 8 ps uncertainty, at SS and FF | +5.2 ps at FF, +12.5 ps at SS, every mode | release-1.0 | +2.1 ps at FF, +11.8 ps at SS, every mode, capture's hold between the two clocks included | met |
+| 900 MHz (1,111 ps) after the timing ECO, at most 5% of instances touched | WNS +5.1 ps, hold +5.2 ps at FF (every mode); 264 cells swapped (0.24% of placed cells, goal met); SLVT 0.34%; frozen with every layer held | release-1.0 (ECO) | 352 cells swapped (0.29% of instances); sign-off +5.0 ps setup at SS, +2.1 ps hold at FF; frozen with every layer held; every check but record passed (record written since) | met |
+| `clk_ring` 100 MHz, scan shift and capture at 10 ns | met in every mode and corner; `scan_en` timed in capture, +2.17 ns setup at SS, +13.2 ps hold at FF | release-1.0 | met in every mode and corner, the two clocks timed as one test clock in shift and capture; capture setup +3.97 ns at SS; `scan_en` tree of 464 buffers in four levels, 442.8 ps insertion at SS, +5.29 ns setup and +99.0 ps hold | met |
 | full scan, 16 chains balanced within one flop | 12,901 registers; chains 0 to 14 of 796 or 795 flops (`clk_pix`), chain 15 of 954 (`clk_ring`); every chain shifts random, all-zero and all-one data through the final netlist | release-1.0, `make scan-shift` | every chain shifts through the final netlist (`make scan-shift`) | met |
 | clock gating | three gated branches (pass one, apply, frame) | RTL | unchanged | done |
-| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | release-1.0 | 34.9 ps worst clock pin at TT; port registers within 19.6 ps of the mean in `func` (33.5 ps in capture, where every `scan_en` register counts) | met |
+| clock tree: 60 ps clock-pin slew at TT, port registers within 30 ps | 33.3 ps worst clock pin; insertion 307.6 ps mean and 99.8 ps skew at SS (`make clock-report`); port registers within 26.1 ps | release-1.0 | 48.3 ps worst clock pin at TT; insertion 316.6 ps mean and 74.9 ps skew at SS (`make clock-report`); port registers within 35.5 ps of the mean in `func` (37.7 ps in capture), inside sign-off's 57.8 ps but over this row's 30 ps | met |
 | exposure input delay 40%, HDR output delay 45%, ring ports 5 ns | in the SDC of every mode; signoff's sdc and constrained checks pass | release-1.0 | unchanged; signoff's sdc, constrained and exceptions checks pass | met |
-| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | release-1.0, `make figures` | 0.23% (263 of 116,096 cells), `make figures` | met |
-| rectangle 2:1, long edge north, 54% starting utilization; die at most 41,600 um2 (locked at freeze) | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end; die 41,536.7 um2 | release-1.0, `make figures` | release 1.0's outline, die 41,536.7 um2; start utilization 55.23%: figures check failed (54.92% with the RTL of b8724bb, not laid out) | met |
+| SLVT at most 28% of cells | 0.10% (110 of 109,639 cells) | release-1.0, `make figures` | 0.21% (239 of 116,296 cells), `make figures` | met |
+| rectangle 2:1, long edge north, 54% starting utilization; die at most 41,600 um2 (locked at freeze) | 282.2 x 140.9 um core, 54.1% at the floorplan, 54.6% at the end; die 41,536.7 um2 | release-1.0, `make figures` | release 1.0's outline, die 41,536.7 um2; 54.88% at the floorplan, 56.42% at the end (`make figures`) | met |
 | stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | unchanged | met |
 | signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | routed on M2 to M7, 0 router violations, no signal wire above M7 | met |
-| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | 1.29% (estimate) | met |
-| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in 291 of 435 windows over six draws on the base, and in seed 0's 87 on the ECO | met where checked; 41 windows not drawn |
+| static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | 1.29% on VDD, 1.23% on VSS (estimate) | met |
+| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in seed 0's 87 windows on each level; further draws planned | met where checked; 41 windows not drawn |
 | pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | 8 cycles | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | 1,000 | met |
 | no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | 0 unknown samples, RTL and synthesized netlist (`make xcheck`, also on 6547119) | met |
 | full frame 4096 x 3072 and the review's large regions | every output quad equal to the model's | make test-large | five full-size cases pass on the RTL of 6547119 (`make test-large`), every output quad equal | met |
 | coverage 90% of lines and branches | 98.7% and 97.1% | release-1.0 | 98.8% and 97.0% | met (in CI) |
-| about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | 112,981 after synthesis (111,430 with b8724bb) | over the estimate |
+| about 50,000 cells (estimate), LABELS 128 to 256 | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 | 111,288 after synthesis | over the estimate |
 
 The block is one flat partition, so flat timing across a hierarchy does not apply. Power at the workload is 85.6 mW
 at TT (87.5 mW for the ECO), of which 66.3 mW is in the macros' Liberty and the specification's macro estimates. Figures that involve the
