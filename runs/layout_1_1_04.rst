@@ -154,3 +154,38 @@ into ``runs/signoff.csv`` (``-j 7`` each, 45 minutes each, partly side by side):
     SIGNOFF PASS aegaeon_dgs_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 A release run lays out the same commits again from an empty build folder, in a fresh clone, and is held to them.
+
+DRC draws
+---------
+
+The planner (outside the repository) ranks the windows as the check does, from the base sign-off's own drawing and
+the GDS outline (29 x 15 windows, 87 a draw). Over seeds 0 to 29,999, seed 0 and 35 more cover all 435 windows of
+this routing, in the greedy order 9728, 5132, 18660, 123, 15840, 21840, 7352, 13827, 24689, 8082, 8741, 19226, 5031,
+21509, 202, 1385, 2607, 22941, 25049, 700, 1813, 2902, 3254, 3358, 6164, 30, 45, 209, 456, 2308, 2735, 3750, 10995, 14
+and 176.
+
+Draws on the base's database (``signoff run signoff/aegaeon_dgs.toml --only drc --seed N -j 2``, about 22 minutes
+each, three or four side by side; seed 9728 on one thread took 50 minutes) each passed with 0 judged markers.
+Counted by ``scripts/drc_windows.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - new windows
+     - windows so far
+   * - 0 (sign-off)
+     - 87
+     - 87
+   * - 9728
+     - 78
+     - 165
+   * - 5132
+     - 55
+     - 220
+   * - 18660
+     - 42
+     - 262
+   * - 123
+     - 28
+     - 290 (66.7%)
