@@ -165,7 +165,7 @@ this routing, in the greedy order 9728, 5132, 18660, 123, 15840, 21840, 7352, 13
 and 176.
 
 Draws on the base's database (``signoff run signoff/aegaeon_dgs.toml --only drc --seed N -j 2``, about 22 minutes
-each, three or four side by side; seed 9728 on one thread took 50 minutes) each passed with 0 judged markers.
+each on two threads, three or four side by side, 22 to 28 minutes; seed 9728 on one thread took 50 minutes) each passed with 0 judged markers.
 Counted by ``scripts/drc_windows.py``:
 
 .. list-table::
@@ -188,4 +188,20 @@ Counted by ``scripts/drc_windows.py``:
      - 262
    * - 123
      - 28
-     - 290 (66.7%)
+     - 290
+   * - 15840
+     - 19
+     - 309
+   * - 21840
+     - 15
+     - 324
+   * - 7352
+     - 10
+     - 334
+   * - 13827
+     - 8
+     - 342 (78.6%)
+
+The other 93 windows (the 27 seeds left of the plan) and the ECO's database beyond seed 0 were not drawn.
+
+Not covered by this run: the release run from a fresh clone, and the hand-off views of either revision.

@@ -96,9 +96,9 @@ Still open:
   range, and mixes of run flushes and merges that keep the accumulators busier than one slot a cycle are left to
   cause 2 as in release 1.0.
 * DRC on revision 1.1 is judged in the 87 windows of each sign-off run, out of the die's 435. For layout-1.1-04's
-  routing, seed 0 and 35 more draws reach every window (runs/layout_1_1_04.rst). Seeds 0, 9728, 5132, 18660 and 123
-  have been drawn on its base, 290 of 435 windows with 0 judged markers, and the ECO's database has seed 0's 87
-  windows.
+  routing, seed 0 and 35 more draws reach every window (runs/layout_1_1_04.rst). Nine of them (seeds 0, 9728, 5132,
+  18660, 123, 15840, 21840, 7352 and 13827) have been drawn on its base, 342 of 435 windows with 0 judged markers,
+  and the ECO's database has seed 0's 87 windows.
 * The port registers of `clk_pix` lie within 35.5 ps of the mean at SS in `func` (sign-off's bar is 57.8 ps), over
   the 30 ps that this table has given since fix-01, which neither the plan nor the locked limits state.
 * The fix stage's split of slow clock leaves can count the tree builder's dummy loads as registers (one of its four
@@ -126,7 +126,7 @@ Still open:
 | stream pins north in switch order, ring and clocks west | `make check-floorplan` passes | CI | unchanged | met |
 | signals on M1 to M7 | routed on M2 to M7, 0 router violations, no signal wire above M7 | release-1.0 | routed on M2 to M7, 0 router violations, no signal wire above M7 | met |
 | static IR drop within 3% a rail | 1.29% on VDD, 1.23% on VSS, at the equivalence table's register file (estimate, typical-only macro views) | release-1.0 | 1.29% on VDD, 1.23% on VSS (estimate) | met |
-| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in 290 of 435 windows over five draws on the base, and in seed 0's 87 on the ECO | met where checked; 41 windows not drawn |
+| DRC (no class of error beyond a stock block's) | 0 judged markers in the 87 windows of each sign-off run, and in 394 of 435 windows (90.6%) over 28 draws on each revision | release-1.0, drc-draws-01, drc-draws-02 | 0 judged markers in 342 of 435 windows (78.6%) over nine draws on the base, and in seed 0's 87 on the ECO | met where checked; 41 windows not drawn |
 | pass two at most 9 cycles, no back-pressure | 8 cycles | bench, workload | 8 cycles | met |
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | bench, workload | 1,000 | met |
 | no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` | 0 unknown samples, RTL and synthesized netlist (`make xcheck`, also on 6547119) | met |
