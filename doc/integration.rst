@@ -563,9 +563,6 @@ its worst hold slack +99.0 ps, so the test clock and the 4 ns budget leave room.
 Open items and estimates
 ------------------------
 
-* At LABELS = 256 one constructed frame within the label limit still falls back with cause 2: every label live and
-  numbered, and a row that joins most of them while the rest close (doc/plan.rst, Sizes and margins). The same
-  frame passes at LABELS = 128, the size laid out.
 * Review S5 is open for the release-1.0 databases (``signoff/pending``, doc/design_review.rst). Their creation
   numbers are not reused, so a frame that creates a 3,073rd region falls back with cause 1 however few labels are live.
   Revision 1.1 removes this by design.

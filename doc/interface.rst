@@ -254,11 +254,13 @@ after edge t+n:
      - at most 10
    * - end of a frame after its last row
      - the frame's last output quad is taken
-     - 2
+     - 2, or at most 10 after a row length error in pass two
 
-A held quad that starts a pass two without pass one adds 20 to its early end. A frame that ends less than six
-``clk_ring`` cycles after the one before it, which only a short pass two without pass one can do, also waits until the
-ring domain has taken the earlier frame's status.
+The tile weight fetch runs ahead of the pixels over every position of the frame, so a pass two that a sof or a row
+length error ends short of its last position also waits for the tile requests in flight. A held quad that starts a pass
+two without pass one adds 20 to its early end. A frame that ends less than six ``clk_ring`` cycles after the one before
+it, which only a short pass two without pass one can do, also waits until the ring domain has taken the earlier frame's
+status.
 
 Fallback. A frame falls back when any cause below is set in pass one, when its configuration is not valid, or when
 its pass two has no pass one. Its pass two then applies the nominal merge alone (plan, Function). A row length error
