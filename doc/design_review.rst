@@ -5,8 +5,7 @@ The plan was reviewed twice from the requirements and the plan alone, by working
 review (R1 to R8) came before any design work, the second (S1 to S5) after the specification was written. Revision 1.1
 had a review of its own (N1 to N4, below). Each row gives the failing case as found, the fix now in the specification,
 and the test or run that covers it. The bench runs are
-named as in design.json (``test=NAME``). A row whose cover is marked open has no passing test yet, and the tests
-of revision 1.1 (S5 and N1 to N4) have no recorded result yet.
+named as in design.json (``test=NAME``). Every row's tests pass on the RTL freeze 6547119 (doc/verification.rst).
 
 .. list-table::
    :header-rows: 1

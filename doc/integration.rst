@@ -6,9 +6,9 @@ freeze and the 900 MHz revision made from it by a timing ECO of threshold-voltag
 pins, power grid, clock tree, placement and routing, so either can be dropped into the same place in the ISP. There
 are two copies in the ISP, one per HDR pipe, each with its own position on the register ring.
 
-Measured figures come from run release-1.0 (runs/release_1_0.rst), which rebuilt both revisions from a clean
-checkout; its databases and figures equal those of the earlier runs clean-01 (865 MHz) and eco-900-01 (900 MHz).
-Each table names its run once, in a column heading or in its title.
+Measured figures come from run layout-1.1-04 (runs/layout_1_1_04.rst), the layout of revision 1.1 (RTL freeze
+6547119) in the working checkout, with its 900 MHz ECO. It is not a release run. Each table names its run once, in a
+column heading or in its title.
 
 Revision 1.1
 ------------
@@ -42,8 +42,8 @@ count the creation numbers that tiles asked for, which is at most the region cou
 several regions. Bits 23:16 read as before. After cause 2 (engine overflow) NUMBERS is not defined. The ports, the
 pins, the ring protocol and every other register are unchanged (doc/interface.rst).
 
-Revision 1.1 is laid out again from its own RTL. The figures in this note are those of release 1.0 until that layout's
-run replaces them.
+Revision 1.1 is placed and routed again from its own RTL on release 1.0's outline, pins, power grid and clock plan,
+and its ECO round is made again on the new base.
 
 Placement in the ISP
 --------------------
@@ -72,8 +72,8 @@ Database paths below are under ``build/aegaeon_dgs/results/asap7/aegaeon_dgs/``.
      - 865 MHz revision
      - 900 MHz revision
    * - run
-     - release-1.0, 865 MHz
-     - release-1.0, 900 MHz
+     - layout-1.1-04, 865 MHz
+     - layout-1.1-04, 900 MHz
    * - flow variant
      - ``fix``
      - ``eco900``, made by ``make eco`` from the ``fix`` database
@@ -149,20 +149,20 @@ is committed as ``eco/round1_instances.txt``, and ``make eco`` fails when a rebu
    :widths: 40 30 30
 
    * - figure
-     - release-1.0, 865 MHz
-     - release-1.0, 900 MHz
+     - layout-1.1-04, 865 MHz
+     - layout-1.1-04, 900 MHz
    * - ``clk_pix`` period in mission mode
      - 1,156 ps (865 MHz)
      - 1,111 ps (900 MHz)
    * - cells swapped
      - none
-     - 264 (251 LVT to SLVT, 13 RVT to SLVT)
+     - 352 (343 LVT to SLVT, 9 RVT to SLVT)
    * - share of instances changed
      - none
-     - 0.23% of 114,708 instances, 0.24% of the 109,639 placed cells
+     - 0.29% of 121,365 instances, 0.30% of the 116,296 placed cells
    * - SLVT cells
-     - 110 of 109,639 (0.10%)
-     - 374 of 109,639 (0.34%)
+     - 239 of 116,296 (0.21%)
+     - 591 of 116,296 (0.51%)
    * - cells added, removed or moved, nets rerouted
      - none
      - 0
@@ -170,10 +170,10 @@ is committed as ``eco/round1_instances.txt``, and ``make eco`` fails when a rebu
      - reference
      - unchanged (sign-off ``frozen`` check)
 
-The swaps sit in the region accumulators (123), the normalizer (72), the mask (28), the frame control (25), the
-region close unit (2) and at the top level (14). Buffers and inverters are 99 of them. The ECO netlist is proved
-equivalent to the synthesized netlist and to the frozen RTL (sign-off ``equiv`` and ``rtl``). The equivalence is
-checked with ``scan_en`` and ``test_mode`` at 0.
+The swaps sit in the normalizer (130), the apply unit (126), the region accumulators (33), the frame control (27), the
+region close unit (17), the mask (3), the labeler (1) and at the top level (15). Buffers and inverters are 138 of them.
+The ECO netlist is proved equivalent to the synthesized netlist and to the frozen RTL (sign-off ``equiv`` and ``rtl``).
+The equivalence is checked with ``scan_en`` and ``test_mode`` at 0.
 
 Because the ECO wrote no wire, the power grid, the routing and the abstract are those of the 865 MHz revision, and the two LEF
 files are identical. The ISP floorplan and its routing to the block do not change between revisions, and only the
@@ -215,64 +215,64 @@ macros, 35 ps setup and 8 ps hold uncertainty.
    * - check
      - mode
      - corner
-     - release-1.0, 865 MHz
-     - release-1.0, 900 MHz
+     - layout-1.1-04, 865 MHz
+     - layout-1.1-04, 900 MHz
    * - setup
      - func
      - SS
-     - +8.9
-     - +5.1
+     - +11.7
+     - +5.0
    * - setup
      - func
      - TT
-     - +176.2
-     - +151.5
+     - +171.5
+     - +153.2
    * - setup
      - func
      - FF
-     - +250.4
-     - +225.7
+     - +246.6
+     - +225.4
    * - hold
      - func
      - SS
-     - +12.5
-     - +12.5
+     - +11.8
+     - +11.8
    * - hold
      - func
      - TT
-     - +8.5
-     - +8.5
+     - +6.9
+     - +6.9
    * - hold
      - func
      - FF
-     - +5.2
-     - +5.2
+     - +2.1
+     - +2.1
    * - setup
      - shift
      - SS
-     - +4,258.2
-     - +4,258.2
+     - +3,970.8
+     - +3,970.8
    * - setup
      - shift
      - TT
-     - +4,447.1
-     - +4,447.1
+     - +4,222.4
+     - +4,222.4
    * - setup
      - shift
      - FF
-     - +4,550.7
-     - +4,550.7
+     - +4,359.2
+     - +4,359.2
    * - hold
      - shift
      - SS, TT, FF
-     - +12.5, +8.5, +5.2
-     - +12.5, +8.5, +5.2
+     - +11.8, +6.9, +2.1
+     - +11.8, +6.9, +2.1
 
-The worst setup path at SS runs from ``u_region_accum/w_over`` to ``w_halved[32]`` at 865 MHz and from
-``u_frame_ctrl/cfg_weight_clip[1]`` to ``u_region_close/h_clip_low[1][18]`` at 900 MHz. The worst hold path at FF
-runs from ``scan_in[5]`` to the scan input of a weight queue flop in both. In capture mode, which also times
-``scan_en`` (Test below), setup is +2,169.6 ps at SS, +3,188.2 ps at TT and +3,615.3 ps at FF in both revisions, and
-hold equals shift's.
+The worst setup path at SS runs from ``u_frame_ctrl/in_data[28]`` to ``u_normalize/product_short[82]`` at 865 MHz and
+from ``u_apply/gen_pixel[2].u_pixel/combined_long[0]`` to ``partial_long_low[25]`` at 900 MHz. The worst hold path at
+FF runs from ``u_normalize/product_raw[87]`` to the scan input of ``u_frame_ctrl/in_data[84]`` in both. In capture
+mode, which also times ``scan_en`` (Test below), setup and hold equal shift's at every corner in both revisions. In
+both test modes the worst setup path runs from ``ring_in_valid`` to the ring node's committed set.
 
 Clocks
 ------
@@ -283,8 +283,8 @@ edge. Each has its own tree inside the block, built to its registers and macros,
 clock of shift and capture takes the same trees. In shift and capture the tester drives both pins from the one test
 clock, so the paths between the two clocks are timed there as within one clock, setup and hold. The ring tree reaches
 its registers before the pixel tree, so the flow delays the ring-to-pixel paths (the handshakes' first synchronizer
-stages and the 354-bit configuration copy) by hold buffers: 5 to 11 on each bit of the copy in layout-1.1-03, whose
-hold slack there is +5.3 ps at FF at the least, in the flow's own timing of the final database.
+stages and the 354-bit configuration copy) by hold buffers. Each of the copy's 351 bits in the netlist has 6 to 12,
+and its hold slack is +2.9 ps at FF at the least in the flow's own timing of the final database.
 
 The handshakes keep their rules at any ratio of the two clocks. In both directions the sending side loads the data
 with the toggle that starts a transfer and holds it until the acknowledge returns. A ring reset leaves the set in
@@ -305,7 +305,7 @@ give it:
 * The own clock report (``make clock-report``) takes the late arrival without derates over every register and macro
   clock pin, and gives the spread at SS and FF. It has no typical corner.
 
-.. list-table:: Clock arrival at the registers in ps, run release-1.0
+.. list-table:: Clock arrival at the registers in ps, run layout-1.1-04
    :header-rows: 1
 
    * - clock
@@ -318,58 +318,59 @@ give it:
      - port registers' spread (sign-off)
    * - ``clk_pix``
      - SS
-     - 298.1
-     - 269.0
-     - 307.6
-     - 368.8
-     - 99.8
-     - 26.1
+     - 306.9
+     - 277.3
+     - 316.6
+     - 352.2
+     - 74.9
+     - 35.5
    * - ``clk_pix``
      - TT
-     - 226.9
+     - 233.3
      - not measured
      - not measured
      - not measured
      - not measured
-     - 23.1
+     - 28.2
    * - ``clk_pix``
      - FF
-     - 187.2
-     - 169.2
-     - 192.0
-     - 245.3
-     - 76.2
-     - 21.6
+     - 192.7
+     - 172.3
+     - 197.5
+     - 230.4
+     - 58.0
+     - 23.7
    * - ``clk_ring``
      - SS
-     - 108.2
-     - 107.9
-     - 112.9
-     - 120.0
-     - 12.2
-     - 6.7
+     - 117.2
+     - 117.9
+     - 122.6
+     - 128.8
+     - 10.9
+     - 6.0
    * - ``clk_ring``
      - TT
-     - 80.4
+     - 86.8
      - not measured
      - not measured
      - not measured
      - not measured
-     - 6.5
+     - 5.3
    * - ``clk_ring``
      - FF
-     - 65.1
-     - 62.5
-     - 67.1
-     - 74.4
-     - 11.9
-     - 6.8
+     - 69.9
+     - 67.6
+     - 72.3
+     - 77.5
+     - 9.9
+     - 5.1
 
-In release-1.0 the own report counts 11,928 ``clk_pix`` and 956 ``clk_ring`` registers. The 18 macro clock pins on
-``clk_pix`` lie between 272.2 and 336.1 ps at SS and between 169.1 and 213.3 ps at FF, and the earliest (the row label
-buffer) is 35.4 ps ahead of the register mean at SS. The sign-off's single skew figure (``clock_skew_ns``) is 99.3 ps.
-The port registers' spread is the largest distance of a register next to a stream or ring pin from the mean. Because the
-tree is frozen, the 900 MHz revision gives the same arrival, skew and port spread in sign-off and in its own clock report.
+The own report counts 12,190 ``clk_pix`` and 1,349 ``clk_ring`` registers. The 18 macro clock pins on ``clk_pix``
+lie between 318.6 and 346.6 ps at SS and between 198.6 and 219.5 ps at FF. Every one is later than the register mean,
+by up to 30.0 ps at SS (a tile map bank, ``u_tile_map/gen_bank[0].tmap``). The sign-off's single skew figure
+(``clock_skew_ns``) is 73.2 ps. The port registers' spread is the largest distance of a register next to a stream or
+ring pin from the mean. Because the tree is frozen, the 900 MHz revision gives the same arrival, skew and port spread
+in sign-off and in its own clock report.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -420,32 +421,32 @@ cell delays, so glitch power is left out.
    :header-rows: 1
 
    * - part
-     - release-1.0, 865 MHz
-     - release-1.0, 900 MHz
+     - layout-1.1-04, 865 MHz
+     - layout-1.1-04, 900 MHz
    * - total
-     - 85.6
-     - 87.5
+     - 86.1
+     - 88.0
    * - internal
-     - 44.4
-     - 46.1
+     - 44.8
+     - 46.5
    * - switching
-     - 5.4
-     - 5.6
+     - 5.5
+     - 5.7
    * - leakage
      - 1.8
      - 1.8
    * - clock network
-     - 7.4
      - 7.6
+     - 7.9
    * - sequential
-     - 9.3
-     - 9.7
+     - 9.6
+     - 9.9
    * - combinational
      - 2.6
      - 2.7
    * - macros
      - 66.3
-     - 67.5
+     - 67.4
 
 The first four rows and the last four are two ways of dividing the total. The macros' power is what their Liberty states
 plus a fixed figure for each instance from the sign-off limits (``[power.macro_mw]`` in
@@ -464,12 +465,12 @@ the block's.
 
    * - rail
      - figure
-     - release-1.0, 865 MHz
-     - release-1.0, 900 MHz
+     - layout-1.1-04, 865 MHz
+     - layout-1.1-04, 900 MHz
    * - VDD
      - drop
-     - 1.29% (9.01 mV)
-     - 1.32% (9.25 mV)
+     - 1.29% (9.03 mV)
+     - 1.32% (9.26 mV)
    * - VDD
      - share of the 3%
      - 43%
@@ -477,11 +478,11 @@ the block's.
    * - VDD
      - left for the SoC grid
      - 1.71% (12.0 mV)
-     - 1.68% (11.8 mV)
+     - 1.68% (11.7 mV)
    * - VSS
      - drop
-     - 1.23% (8.62 mV)
-     - 1.26% (8.85 mV)
+     - 1.23% (8.64 mV)
+     - 1.27% (8.86 mV)
    * - VSS
      - share of the 3%
      - 41%
@@ -489,9 +490,9 @@ the block's.
    * - VSS
      - left for the SoC grid
      - 1.77% (12.4 mV)
-     - 1.74% (12.2 mV)
+     - 1.73% (12.1 mV)
 
-In both runs the worst point on either rail is at the equivalence table's register file (``u_region_close/eqt``) in
+In both revisions the worst point on either rail is at the equivalence table's register file (``u_region_close/eqt``) in
 the south-east corner, at (247.3, 16.1) um.
 
 Resets
@@ -512,33 +513,33 @@ Test
 
 The block has full scan over 16 chains, from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 14 are clocked by
 ``clk_pix`` and chain 15 by ``clk_ring``. The tester drives both clocks from the same 10 ns test clock (100 MHz) in
-shift and capture. The longest chain loads in 954 test cycles (9.54 us).
+shift and capture. The longest chain loads in 1,347 test cycles (13.47 us).
 
-.. list-table:: Scan chains, run release-1.0
+.. list-table:: Scan chains, run layout-1.1-04
    :header-rows: 1
 
    * - chain
      - clock
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0
+   * - 0 to 7
      - ``clk_pix``
-     - 796
-     - true
-   * - 1 to 14
-     - ``clk_pix``
-     - 795 each
+     - 813 each
      - inverted
+   * - 8 to 14
+     - ``clk_pix``
+     - 812 each
+     - true
    * - 15
      - ``clk_ring``
-     - 954
-     - true
+     - 1,347
+     - inverted
 
-The chains hold 12,880 flops, which are every flop of the netlist except the four reset synchronizer stages. Both flop
+The chains hold 13,535 flops, which are every flop of the netlist except the four reset synchronizer stages. Both flop
 types on the chains (``SDFHx1``, and ``DFFASRHQNx1`` for the three port flops) have only an inverting output (QN), so a
 chain of an odd number of flops comes out inverted. The test pattern generator must take the polarity of each chain from
 the netlist, or from this table for this layout. ``make scan-shift`` shifted random, all-zero and all-one data through
-all 16 chains of the final netlist in both runs, with these lengths and polarities.
+all 16 chains of the final netlist of both revisions, with these lengths and polarities.
 
 The test controls work as follows:
 
@@ -557,22 +558,25 @@ the test period (4 ns) and a minimum of 0 against ``clk_pix``. With both clocks 
 budget also reaches the ``clk_ring`` flops of chain 15. Its tree to every scan flop's SE pin and every clock gate's test
 enable must then settle within one test-clock period, and must not reach a flop before the preceding shift edge has
 been taken. The tree is built from the placement: 464 buffers in four levels to 13,541 pins, 442.8 ps of insertion at
-SS (layout-1.1-04, ``make scan-enable-report`` on the fix stage's database). Its worst setup slack there is +5.29 ns and
-its worst hold slack +99.0 ps, so the test clock and the 4 ns budget leave room.
+SS (``make scan-enable-report`` on the fix stage's database). Its worst setup slack there is +5.29 ns and its worst
+hold slack +99.0 ps, so the test clock and the 4 ns budget leave room.
 
 Open items and estimates
 ------------------------
 
-* Review S5 is open for the release-1.0 databases (``signoff/pending``, doc/design_review.rst). Their creation
-  numbers are not reused, so a frame that creates a 3,073rd region falls back with cause 1 however few labels are live.
-  Revision 1.1 removes this by design.
-* The cell count, 110,110 after synthesis at LABELS = 128, is over the plan's estimate of about 50,000
+* Review S5 still applies to the release-1.0 databases. Their creation numbers are not reused, so a frame that
+  creates a 3,073rd region falls back with cause 1 however few labels are live. Revision 1.1 fixes it by numbering a
+  region only when it becomes a tile's region (doc/design_review.rst, S5), and ``signoff/pending`` no longer lists it.
+  The bench's ``numbers`` run, which covers it, passed in this run's sign-off.
+* The cell count, 111,288 after synthesis at LABELS = 128, is over the plan's estimate of about 50,000
   (``signoff/pending``).
-* DRC has been judged in 394 of the die's 435 windows (90.6%) on each revision, with 0 judged markers
-  (runs/drc_draws_02.rst). The 41 windows left are mostly over the SRAM band and along the die's edges. Markers in
-  the 16 to 18 rules that stock blocks also break are not judged.
-* Some nets of the netlist are named after the checkout's path (Yosys names the product terms of
-  ``rtl/dgs_blend_pixel.v`` by their source line). The names are legal but differ between checkouts.
+* DRC has been judged in 342 of the die's 435 windows (78.6%) on the 865 MHz revision, with 0 judged markers, over
+  the sign-off's seed 0 and the draws of seeds 9728, 5132, 18660, 123, 15840, 21840, 7352 and 13827
+  (runs/layout_1_1_04.rst). The other 93 windows, which the 27 draws left of the plan would reach, have not been
+  drawn. The 900 MHz revision has only seed 0's 87 windows, with 0 judged markers. Markers in the 17 to 19 rules that
+  stock blocks also break are not judged.
+* Some nets of the netlist are named after a source line (Yosys names the product terms of ``rtl/dgs_blend_pixel.v``
+  by file and line, such as ``dgs_blend_pixel.v:125``). The names are legal and hold no directory.
 * The SRAM and register-file macros have only typical timing views. They are used at every corner with a 10% derate
   instead of the cells' 5% (``constraints/clocks.sdc``), and the block's Liberty models carry the same arcs, so every
   path through a macro is an estimate. The signed-off slack of paths launched by a macro rests on this 1.1 times the
