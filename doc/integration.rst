@@ -6,9 +6,9 @@ freeze and the 900 MHz revision made from it by a timing ECO of threshold-voltag
 pins, power grid, clock tree, placement and routing, so either can be dropped into the same place in the ISP. There
 are two copies in the ISP, one per HDR pipe, each with its own position on the register ring.
 
-Measured figures come from run layout-1.1-04 (runs/layout_1_1_04.rst), the layout of revision 1.1 (RTL freeze
-6547119) in the working checkout, with its 900 MHz ECO. It is not a release run. Each table names its run once, in a
-column heading or in its title.
+Measured figures come from run release-1.1 (runs/release_1_1.rst), which built both revisions of release 1.1,
+commit 9f3fc29, from a clean checkout. Its databases and figures equal those of the earlier run layout-1.1-04. Each
+table names its run once, in a column heading or in its title.
 
 Revision 1.1
 ------------
@@ -72,8 +72,8 @@ Database paths below are under ``build/aegaeon_dgs/results/asap7/aegaeon_dgs/``.
      - 865 MHz revision
      - 900 MHz revision
    * - run
-     - layout-1.1-04, 865 MHz
-     - layout-1.1-04, 900 MHz
+     - release-1.1, 865 MHz
+     - release-1.1, 900 MHz
    * - flow variant
      - ``fix``
      - ``eco900``, made by ``make eco`` from the ``fix`` database
@@ -149,8 +149,8 @@ is committed as ``eco/round1_instances.txt``, and ``make eco`` fails when a rebu
    :widths: 40 30 30
 
    * - figure
-     - layout-1.1-04, 865 MHz
-     - layout-1.1-04, 900 MHz
+     - release-1.1, 865 MHz
+     - release-1.1, 900 MHz
    * - ``clk_pix`` period in mission mode
      - 1,156 ps (865 MHz)
      - 1,111 ps (900 MHz)
@@ -215,8 +215,8 @@ macros, 35 ps setup and 8 ps hold uncertainty.
    * - check
      - mode
      - corner
-     - layout-1.1-04, 865 MHz
-     - layout-1.1-04, 900 MHz
+     - release-1.1, 865 MHz
+     - release-1.1, 900 MHz
    * - setup
      - func
      - SS
@@ -283,8 +283,8 @@ edge. Each has its own tree inside the block, built to its registers and macros,
 clock of shift and capture takes the same trees. In shift and capture the tester drives both pins from the one test
 clock, so the paths between the two clocks are timed there as within one clock, setup and hold. The ring tree reaches
 its registers before the pixel tree, so the flow delays the ring-to-pixel paths (the handshakes' first synchronizer
-stages and the 354-bit configuration copy) by hold buffers. Each of the copy's 351 bits in the netlist has 6 to 12,
-and its hold slack is +2.9 ps at FF at the least in the flow's own timing of the final database.
+stages and the 354-bit configuration copy) by hold buffers. Each of the 351 bits of the copy that remain in the
+netlist has 6 to 12, and its hold slack is +2.9 ps at FF at the least in the flow's own timing of the final database.
 
 The handshakes keep their rules at any ratio of the two clocks. In both directions the sending side loads the data
 with the toggle that starts a transfer and holds it until the acknowledge returns. A ring reset leaves the set in
@@ -305,7 +305,7 @@ give it:
 * The own clock report (``make clock-report``) takes the late arrival without derates over every register and macro
   clock pin, and gives the spread at SS and FF. It has no typical corner.
 
-.. list-table:: Clock arrival at the registers in ps, run layout-1.1-04
+.. list-table:: Clock arrival at the registers in ps, run release-1.1
    :header-rows: 1
 
    * - clock
@@ -421,8 +421,8 @@ cell delays, so glitch power is left out.
    :header-rows: 1
 
    * - part
-     - layout-1.1-04, 865 MHz
-     - layout-1.1-04, 900 MHz
+     - release-1.1, 865 MHz
+     - release-1.1, 900 MHz
    * - total
      - 86.1
      - 88.0
@@ -465,8 +465,8 @@ the block's.
 
    * - rail
      - figure
-     - layout-1.1-04, 865 MHz
-     - layout-1.1-04, 900 MHz
+     - release-1.1, 865 MHz
+     - release-1.1, 900 MHz
    * - VDD
      - drop
      - 1.29% (9.03 mV)
@@ -515,7 +515,7 @@ The block has full scan over 16 chains, from ``scan_in[N]`` to ``scan_out[N]``. 
 ``clk_pix`` and chain 15 by ``clk_ring``. The tester drives both clocks from the same 10 ns test clock (100 MHz) in
 shift and capture. The longest chain loads in 1,347 test cycles (13.47 us).
 
-.. list-table:: Scan chains, run layout-1.1-04
+.. list-table:: Scan chains, run release-1.1
    :header-rows: 1
 
    * - chain

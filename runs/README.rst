@@ -11,7 +11,7 @@ are in its commit 7fbf00a. ``signoff_release_1_0.txt`` and
 ``signoff_eco_release_1_0.txt`` hold the verdict lines of release-1.0, ``signoff_fix_01.txt`` and
 ``signoff_eco_900_01.txt`` those of fix-01 and eco-900-01. ``timing_release_1_0.txt`` is a short excerpt of both
 revisions' timing at the hand-off. ``signoff_layout_1_1_01.txt`` holds the base's verdict lines of layout-1.1-01; layout-1.1-02's are quoted in its record. ``signoff_layout_1_1_04.txt`` holds the
-check lines of both levels of layout-1.1-04.
+check lines of both levels of layout-1.1-04. ``signoff_release_1_1.txt`` holds the check lines of both levels of release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,16 @@ check lines of both levels of layout-1.1-04.
      - 111,288
      - release 1.0's
      - layout_1_1_04.rst
+   * - release-1.1
+     - 6547119 (the 1.1 freeze), constraints and flow of 5c03f96, at commit 9f3fc29 in a fresh clone
+     - ``make release``: ``make signoff`` of both levels with the own checks, ``make views``, ``make views-eco``,
+       ``make views-bad``; ``SIGNOFF PASS`` at both levels, every own check passed; databases equal layout-1.1-04's
+     - +11.7 ps
+     - 0 ps
+     - +5.0 ps after the 352-swap round (sign-off)
+     - +2.1 ps at FF, every mode
+     - 0
+     - 0 judged deck markers in seed 0's 87 windows at each level
+     - 111,288
+     - release 1.0's
+     - release_1_1.rst
