@@ -570,11 +570,10 @@ Open items and estimates
   The bench's ``numbers`` run, which covers it, passed in this run's sign-off.
 * The cell count, 111,288 after synthesis at LABELS = 128, is over the plan's estimate of about 50,000
   (``signoff/pending``).
-* DRC has been judged in 342 of the die's 435 windows (78.6%) on the 865 MHz revision, with 0 judged markers, over
-  the sign-off's seed 0 and the draws of seeds 9728, 5132, 18660, 123, 15840, 21840, 7352 and 13827
-  (runs/layout_1_1_04.rst). The other 93 windows, which the 27 draws left of the plan would reach, have not been
-  drawn. The 900 MHz revision has only seed 0's 87 windows, with 0 judged markers. Markers in the 17 to 19 rules that
-  stock blocks also break are not judged.
+* DRC has been judged in 406 of the die's 435 windows (93.3%) on the 865 MHz revision, with 0 judged markers, over
+  the sign-off's seed 0 and 22 more draws of the same routing (runs/layout_1_1_04.rst). The other 29 windows, which
+  the 13 draws left of the plan would reach, have not been drawn. The 900 MHz revision has only seed 0's 87 windows,
+  with 0 judged markers. Markers in the 17 to 19 rules that stock blocks also break are not judged.
 * Some nets of the netlist are named after a source line (Yosys names the product terms of ``rtl/dgs_blend_pixel.v``
   by file and line, such as ``dgs_blend_pixel.v:125``). The names are legal and hold no directory.
 * The SRAM and register-file macros have only typical timing views. They are used at every corner with a 10% derate

@@ -285,7 +285,7 @@ check lines of both levels of layout-1.1-04. ``signoff_release_1_1.txt`` holds t
      - +5.0 ps after the 352-swap round (sign-off)
      - +2.1 ps at FF, every mode
      - 0
-     - 0 judged deck markers in 342 of 435 windows (nine draws on the base)
+     - 0 judged deck markers in 406 of 435 windows (seed 0 and 22 draws on the base)
      - 111,288
      - release 1.0's
      - layout_1_1_04.rst

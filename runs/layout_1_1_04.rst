@@ -1,5 +1,5 @@
 layout-1.1-04: the 1.1 base of the RTL freeze 6547119, and its 900 MHz ECO
-=========================================================================
+===========================================================================
 
 This run lays out the RTL freeze of revision 1.1, commit 6547119, on release 1.0's outline, pins, grid and clock plan,
 with the flow and constraints of 5c03f96, in the working checkout (the build folder of layout-1.1-03, whose stages
@@ -165,7 +165,7 @@ this routing, in the greedy order 9728, 5132, 18660, 123, 15840, 21840, 7352, 13
 and 176.
 
 Draws on the base's database (``signoff run signoff/aegaeon_dgs.toml --only drc --seed N -j 2``, about 22 minutes
-each on two threads, three or four side by side, 22 to 28 minutes; seed 9728 on one thread took 50 minutes) each passed with 0 judged markers.
+each on two threads for the first eight, three or four side by side, 22 to 28 minutes; seed 9728 on one thread took 50 minutes) each passed with 0 judged markers.
 Counted by ``scripts/drc_windows.py``:
 
 .. list-table::
@@ -200,8 +200,56 @@ Counted by ``scripts/drc_windows.py``:
      - 334
    * - 13827
      - 8
-     - 342 (78.6%)
+     - 342
+   * - 24689
+     - 8
+     - 350
+   * - 8082
+     - 7
+     - 357
+   * - 8741
+     - 6
+     - 363
+   * - 19226
+     - 6
+     - 369
+   * - 5031
+     - 5
+     - 374
+   * - 21509
+     - 5
+     - 379
+   * - 202
+     - 4
+     - 383
+   * - 1385
+     - 4
+     - 387
+   * - 2607
+     - 4
+     - 391
+   * - 22941
+     - 4
+     - 395
+   * - 1813
+     - 3
+     - 398
+   * - 3254
+     - 3
+     - 401
+   * - 6164
+     - 3
+     - 404
+   * - 45
+     - 2
+     - 406 (93.3%)
 
-The other 93 windows (the 27 seeds left of the plan) and the ECO's database beyond seed 0 were not drawn.
+Seeds 24689 to 45 ran during and after run release-1.1, whose fix-stage GDS equals this one but for the date fields
+of its headers, on three threads each (``-j 3``), one at a time beside the release and five side by side after it,
+17 to 30 minutes each. Two were stopped while the release routed and free memory fell under 5 GB, and ran again. Each
+passed with 0 judged markers, and the markers of the 17 to 19 rules that stock blocks also break are not judged.
+
+The other 29 windows (the 13 seeds left of the plan: 25049, 700, 2902, 3358, 30, 209, 456, 2308, 2735, 3750, 10995,
+14 and 176) and the ECO's database beyond seed 0 were not drawn.
 
 Not covered by this run: the release run from a fresh clone, and the hand-off views of either revision.
