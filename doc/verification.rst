@@ -94,7 +94,9 @@ Runs
      - back-to-back frames with different settings, the next ``sof`` in the cycle after the last pass-two quad,
        back-pressure across the boundary (review R3)
    * - small
-     - the smallest frame, widths and heights that are not multiples of 64
+     - the smallest frame, widths and heights that are not multiples of 64, and tile rows of 10 and 11 tiles with a
+       region in each of their last three tiles, so that the last tile map word of a tile row is written with one,
+       two and three entries
    * - errors
      - row length errors in both passes, early ``sof`` in pass one (at column Wq - 2), waiting and pass two, dropped
        quads, pass two without pass one (review S2), and a committed set made invalid by an odd width, whose pass one
@@ -182,6 +184,10 @@ draw and with ``--seed 1`` (``make mutants``) on the RTL freeze, commit 6547119 
      -
      - 14
 
+The ``small`` frames of 10 and 11 tile columns came after release 1.1, on the same RTL. With them, ``make bench``
+covers 98.8% of lines (1,521 of 1,540) and 97.1% of branches (741 of 763), and ``make mutants`` gives the mutant
+figures of the table again (signoff 1.6d, 6 threads).
+
 The second draw is in ``make mutants`` because it holds the revision's new logic that the default draw leaves out:
 the accumulator feed passing a numberless close, the numbered-close flag and the tile builder's answer issue, all
 caught. The default draw holds the number counter, the answer bank select and the full-queue check, also caught.
@@ -234,19 +240,23 @@ draw on commit 26171ae shows each of them caught by the run named below.
 On commit 26171ae the draw catches 23 of 30 over all modules (two more proved equivalent), still under the bar of 26,
 and 20 of 20 in control logic, so it stays a listed miss. Of its seven survivors, five change no defined output and
 two show only in cases outside the bench's time (below). The four new frames add 71,721 cycles to ``limits``
-(665,216 in all). Run one after another from the mutant build, the twelve runs took 17.4 s together, against the
-bench's budget of 40 s.
+(665,216 in all). The two ``small`` frames of 10 and 11 tile columns add 60,312 cycles to ``small`` (152,985 in
+all). The bench's aim is 40 s for all runs together. On this machine, ``signoff run --only bench -j 6`` reported 37.5
+and 40.3 s for the twelve runs with those frames (33.5, 37.8 and 41.7 s for the same RTL without them), and one after
+another on one core they took 34.5 and 35.0 s (27.6 and 28.8 s without them, ``small`` alone 0.8 to 1.2 s). Over
+40 s, the signoff command notes that gatesim and mutants run slower; the bench still passes.
 
 Surviving mutants
 -----------------
 
 Each survivor was read against the RTL. Those marked open change an output in some case that no bench run reaches.
+The numbers of the default draw and of seed 1 are those that signoff 1.6d gives in ``make mutants``.
 
 * Default 2, ``seen_this`` not cleared at a frame start (dgs_labeler): the flag is read only at a row end, and at the
   first row end of a frame every root was allocated in that frame's first row, so a stale flag never changes a close.
-* Default 25, the sweep's used flags recomputed in every state (dgs_region_close): the flags are read only in the lane
+* Default 26, the sweep's used flags recomputed in every state (dgs_region_close): the flags are read only in the lane
   state, and their inputs do not change between the latch and lane states, so the values are the same.
-* Default 107, the up label's merge correction always taken (dgs_labeler): the corrected label is used only in the
+* Default 108, the up label's merge correction always taken (dgs_labeler): the corrected label is used only in the
   cycle after a merge with the up neighbour flagged, when it already is the survivor; it differs only after a row
   length error in pass one, where the labels are not defined.
 * Default 101 (dgs_frame_ctrl), default 104 and seed 1 97 (dgs_status_cdc), the status word loaded in the wrong
@@ -263,7 +273,7 @@ Each survivor was read against the RTL. Those marked open change an output in so
   the full-size cases reach.
 * Seed 1 26, a bit of the row-work count in the cause 2 check: open. No run sets cause 2 on revision 1.1 (see the
   ``open`` row above).
-* Seed 1 10, the weight queue's head flag (dgs_fifo in dgs_apply): open, release 1.0 logic.
+* Seed 1 9, the weight queue's head flag (dgs_fifo in dgs_apply): open, release 1.0 logic.
 * Seed 1 109, a label's retire flag held clear, so a label merged away is never freed: open. The live-label limit
   leaves spare labels, and no run needs every label after that label has been merged away.
 * Seed 2 23, the oldest write history entry left out of the corrected read (dgs_region_close): a table read issued
@@ -380,6 +390,26 @@ with cause 2), the mark kept when its label is taken again (``test=shapes`` fail
 and taken by a new region that is the next merge's loser) and the loser registers not following a number given to
 their label between two chained merges (``test=shapes`` fails in frame 4, five numbers given out between the
 merges). All three are caught. The two shapes frames pass on b8724bb as well, which has no chained read.
+
+Tile map final words
+--------------------
+
+The last tile map word of a tile row carries one to four entries, as the row has 4k + 1 to 4k + 4 tiles
+(rtl/dgs_tile_map.v writes ``final_word`` when the entry in slot 3 or the row's last entry is done). The ``small``
+frames of 616 x 64 (10 tiles) and 680 x 70 (11 tiles) end their tile rows in entry 1 and entry 2, and each of their
+last three tiles holds a region, so each entry of those words is flagged with its own coverage and source. Two
+one-line changes of the entry selects were made by hand and run through all twelve bench runs:
+
+* entry 1's select ``slot == 2'd1`` made ``slot == 2'd0``: ``test=small`` fails in frame 3 (616 x 64), output quad
+  900, where the last tile's weights reach the quads beside it. The same change also writes the last entry into
+  entry 1 when a tile row ends in entry 0 (4k + 1 tiles); that half can show at no output, because pass two asks
+  only for tiles 0 to the frame's last tile column (``fetch_tx`` in rtl/dgs_quad_weights.v stops at
+  ``last_tile_x``), and each frame's pass one writes every word of its tile rows before its pass two reads them.
+* entry 2's select ``slot == 2'd2`` made ``slot == 2'd1``: ``test=small`` fails in frame 4 (680 x 70), output quad
+  1,677.
+
+Tile rows that end in entry 0 (``small``, 520 x 66) and in entry 3 (``small``, 512 x 64) have flagged last tiles
+as well (22 and 63 flagged quads in the first tile row).
 
 Gate level and own checks
 -------------------------

@@ -619,7 +619,28 @@ def case_small():
         rng = np.random.default_rng(50 + index)
         case.add_two_pass(config, scene_quads(config, rng, frame_index=index, blobs=3, edge_blob=True))
 
+    # tile rows that end in entry 1 and in entry 2 of a tile map word (10 and 11 tile columns)
+    for index, (width, height) in enumerate([(616, 64), (680, 70)]):
+        config = sized(SHAPE_CONFIG, width, height)
+        rng = np.random.default_rng(55 + index)
+        case.add_two_pass(config, recipe_quads(small_last_tiles(config.wq, config.hq, rng), config, rng))
     return case
+
+
+def small_last_tiles(wq, hq, rng):
+    """One region in each of the last three tiles of every tile row, each with its own source and coverage, the
+    last one reaching the right edge, so every entry of the tile row's last tile map word is flagged."""
+    grid = kind_grid(hq, wq)
+    ntx, nty = -(-wq // 32), -(-hq // 32)
+    sources = ("short", "medium", "long")
+    for ty in range(nty):
+        top, rows = 32 * ty, min(32, hq - 32 * ty)
+        for k, tx in enumerate(range(ntx - 3, ntx)):
+            left = 32 * tx
+            right = wq if tx == ntx - 1 else left + 30
+            height = max(1, min(rows - 2, (30, 11, 21)[(k + ty) % 3]))
+            blob(grid, range(top + 1, top + 1 + height), range(left + 1, right), sources[(k + ty) % 3], rng)
+    return grid
 
 
 # ERRORS
