@@ -44,6 +44,12 @@ test-large` passes its five full-size frames. In the numbered bars the last due 
 before the row marker at LABELS = 256 and 16 at LABELS = 128 (a scratch probe), with the creation table now the
 busiest port.
 
+After release 1.1, commit 1b4be1d added two frames to the bench's `small` case, on the same RTL: tile rows of 10 and
+11 tiles with a region in each of their last three tiles, so each entry of a tile row's last tile map word is checked
+(doc/verification.rst, Tile map final words). On 1b4be1d `make bench` passes 16 of 16 with 98.8% of lines and 97.1% of
+branches covered, and `make mutants` passes both draws with the counts of 6547119 (27 and 26 of 30 caught). The bench's runs took 37.5 and 40.3 s
+together in two `-j 6` runs on this machine (33.5 to 41.7 s without the new frames), against its aim of 40 s.
+
 In shift and capture the tester drives `clk_pix` and `clk_ring` from one test clock, so the constraints of those modes
 time the paths between them as within one clock, setup and hold, and the flow repairs that hold. Only mission mode
 keeps them asynchronous, with the crossing bound of `constraints/crossings.sdc`. The crossing entries of both sign-off
@@ -123,7 +129,7 @@ Still open:
 | one quad a cycle (at least 995 quads per 1,000 cycles) | 1,000 | met | 1,000 | bench, workload |
 | no control output unknown after reset | 0 unknown samples, RTL and synthesized netlist (`make xcheck`) | met | 0 unknown samples, RTL and synthesized netlist | release-1.0, `make xcheck` |
 | full frame 4096 x 3072 and the review's large regions | five full-size cases pass on the RTL of 6547119 (`make test-large`), every output quad equal to the model's | met | every output quad equal to the model's | make test-large |
-| coverage 90% of lines and branches | 98.8% and 97.0% | met (in CI) | 98.7% and 97.1% | release-1.0 |
+| coverage 90% of lines and branches | 98.8% and 97.0% (97.1% of branches on 1b4be1d, whose bench has two more frames) | met (in CI) | 98.7% and 97.1% | release-1.0 |
 | about 50,000 cells (estimate), LABELS 128 to 256 | 111,288 after synthesis at LABELS = 128 | over the estimate | 110,110 after synthesis at LABELS = 128 (125,651 at 256) | place-04, place-01 |
 
 The block is one flat partition, so flat timing across a hierarchy does not apply. Power at the workload is 86.1 mW
