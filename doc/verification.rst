@@ -242,7 +242,7 @@ and 20 of 20 in control logic, so it stays a listed miss. Of its seven survivors
 two show only in cases outside the bench's time (below). The four new frames add 71,721 cycles to ``limits``
 (665,216 in all). The two ``small`` frames of 10 and 11 tile columns add 60,312 cycles to ``small`` (152,985 in
 all). The bench's aim is 40 s for all runs together. On this machine, ``signoff run --only bench -j 6`` reported 37.5
-and 40.3 s for the twelve runs with those frames (33.5, 37.8 and 41.7 s for the same RTL without them), and one after
+and 40.3 s for the twelve runs with those frames (33.5, 37.8 and 41.7 s for the same RTL without them), 42 s in ``.ci/run`` beside the flow, and one after
 another on one core they took 34.5 and 35.0 s (27.6 and 28.8 s without them, ``small`` alone 0.8 to 1.2 s). Over
 40 s, the signoff command notes that gatesim and mutants run slower; the bench still passes.
 

@@ -49,7 +49,8 @@ After release 1.1, commit 1b4be1d added two frames to the bench's `small` case, 
 (doc/verification.rst, Tile map final words). On 1b4be1d `make bench` passes 16 of 16 with 98.8% of lines and 97.1% of
 branches covered, and `make mutants` passes both draws with the counts of 6547119 (27 and 26 of 30 caught). The
 bench's runs took 37.5 and 40.3 s together in two `-j 6` runs on this machine (33.5 to 41.7 s without the new frames),
-against its aim of 40 s.
+and 42 s in `.ci/run` beside the flow, against the aim of 40 s; over it, signoff notes that gatesim and mutants run
+slower, and the bench still passes.
 
 In shift and capture the tester drives `clk_pix` and `clk_ring` from one test clock, so the constraints of those modes
 time the paths between them as within one clock, setup and hold, and the flow repairs that hold. Only mission mode
